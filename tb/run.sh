@@ -2,7 +2,7 @@
 # Build the top-level testbench once and run every run in sequence
 set -u
 root="$(cd "$(dirname "$0")/.." && pwd)"
-build="$root/build/tb"
+build="${BENCH_BUILD:-$root/build/bench}"
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 runs=(workload bist spi resets timebase overrun inject_lane inject_checksum inject_tmr_ecc drift)
 if [ $# -gt 0 ]; then
