@@ -1,0 +1,70 @@
+# Clock tree of kankan_corr
+
+source flow/platform.tcl
+set out $::env(FLOW_OUT)
+set reports $::env(FLOW_REPORTS)
+read_db $out/4_place.odb
+source $platform/setRC.tcl
+set_dont_use $dont_use
+read_sdc flow/constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+
+# Build the trees of clk, fe_clk and spi_sck
+# The Liberty fanout limit of 8 binds the tree too, so leaf clusters hold
+# at most 8 sinks, and the long root nets get a buffer every 200 um. The
+# builder puts the SRAM clock pins, the lane clock gates and the test clock
+# muxes on a branch of their own, which clocks the SRAMs about 1.2 ns ahead
+# of the registers and so gives the binding SRAM read path that much more
+# time. Level balancing keeps the gated lanes near the ungated registers.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 4 -distance_between_buffers 200 -balance_levels -repair_clock_nets \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -apply_ndr none
+
+# Legalize the clock buffers
+estimate_parasitics -placement
+detailed_placement
+write_db $out/5_cts_tree.odb
+
+# Read the constraints against the built tree
+# The port budgets count from the registers' mean clock arrival once
+# ::clock_tree_built is set, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  puts [format "cts: before repair, %s setup WNS %.3f ns TNS %.1f ns, hold WNS %.3f ns" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner]]
+}
+
+# Repair setup, then hold, at both corners
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# Legalize and connect the new cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $out/5_cts.odb
+
+# Report timing and the trees
+estimate_parasitics -placement
+set handle [open $reports/cts_summary.txt w]
+foreach corner {slow fast} {
+  puts $handle [format "setup_wns_%s_ns %.3f" $corner [sta::worst_slack -max -corner $corner]]
+  puts $handle [format "setup_tns_%s_ns %.3f" $corner [sta::total_negative_slack -max -corner $corner]]
+  puts $handle [format "hold_wns_%s_ns %.3f" $corner [sta::worst_slack -min -corner $corner]]
+  puts $handle [format "hold_tns_%s_ns %.3f" $corner [sta::total_negative_slack -min -corner $corner]]
+}
+close $handle
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/cts_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $reports/cts_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.txt
+source scripts/report_clock_tree.tcl
+report_clock_tree {clk fe_clk spi_sck} $reports/clock_tree.txt
+puts [exec cat $reports/cts_summary.txt]
