@@ -32,7 +32,7 @@ foreach blockage [$block getBlockages] {
 # Place globally
 # A smaller step limit keeps the fenced regions from diverging (GPL-0307 at the
 # stock 1.05 once the pipelined checker added 5,000 cells).
-global_placement -density 0.62 -pad_left 1 -pad_right 1 -max_phi_coef 1.03
+global_placement -density 0.62 -pad_left 1 -pad_right 1 -max_phi_coef 1.03 -timing_driven
 
 # Restore the corner's blockage
 foreach box $corner_blockages {
@@ -46,11 +46,13 @@ foreach box $corner_blockages {
 stitch_scan_chains 3 {*fe*.select * *spi*.select} $reports/scan_chains.txt
 
 # Repair slew, capacitance and fanout
-# Setup repair waits for the clock tree stage. At placement the RTL still
-# misses by about 10 ns, and repair then ran for over five minutes without
-# finishing its first pass.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# Repair setup at the slow corner
+# Repair design leaves strings of small buffers on long nets, which alone
+# cost up to 5 ns. The margin covers the clock tree's skew to come.
+repair_timing -setup -setup_margin 0.1 -repair_tns 20 -max_utilization 70
 
 # Legalize and connect the new cells' supplies
 detailed_placement

@@ -44,3 +44,11 @@ Runs
      - not measured
      - not run
      - 1,339,962
+   * - Placement 05
+     - placement
+     - +0.008
+     - 0
+     - -0.285 (fast, ideal clocks)
+     - 0
+     - not run
+     - 1,363,460

@@ -9,7 +9,7 @@ checksum found wrong. Seven 512x64 SRAMs hold the sample buffers, the channel
 states and the dump records, with SEC-DED on the last two, memory BIST and
 three scan chains. The chip sits in a 48-pad ring.
 
-![Placement 04](runs/placement_04.png)
+![Placement 05](runs/placement_05.png)
 
 The design is **not signed off**. It has been taken through placement. Clock
 tree, routing, GDS and the full sign-off run are the next work.
@@ -18,16 +18,16 @@ tree, routing, GDS and the full sign-off run are the next work.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| `clk` setup, slow corner | 120 MHz, WNS at least 0 | -4.82 ns after placement, ideal clocks (checksum sums) | runs/06_pipelined_checker.rst, commit b4cb455 |
-| hold, fast corner | at least 0 | -0.285 ns after placement, ideal clocks, not yet repaired | same |
+| `clk` setup, slow corner | 120 MHz, WNS at least 0 | +0.008 ns after placement, ideal clocks (placement goal -0.42 ns met) | runs/07_timing_driven_placement.rst |
+| hold, fast corner | at least 0 | -0.285 ns after placement, ideal clocks, not yet repaired | runs/07 |
 | block time | at most 116,000 cycles | 98,834 cycles, worst block of the workload run (six passes, every channel initialized in block 0) | `signoff run --only bench`, commit b4cb455 |
 | memory BIST | under 30,000 cycles | 10,251 cycles | same |
 | coverage | 90% of lines and branches | passes | `signoff run --only coverage`, commit b4cb455 |
 | mutants | 85% of 30, 70% of 20 in control | 25 of 30, 14 of 20 (open, in signoff/pending) | runs/05_function_checks.rst |
 | cells | about 31,000 | 68,263 without buffers at six lanes (before the checker was pipelined) | runs/synth_lanes.rst, runs/03 |
-| utilization | 52% | 48.6% of the core less the reserved corner (47.7% of the whole core), die 2,963.52 um, core 2,237.76 um | runs/06 |
-| scan chains | three, within 10% | 3,528, 3,528 and 3,529 flip-flops | runs/06 |
-| global route overflow | none | 0 at the placement estimate | runs/03 |
+| utilization | 52% | 49.1% of the core less the reserved corner (48.2% of the whole core), die 2,963.52 um, core 2,237.76 um | runs/07 |
+| scan chains | three, within 10% | 3,528, 3,528 and 3,529 flip-flops | runs/06, unchanged in runs/07 |
+| global route overflow | none | 0 at the placement estimate | runs/07 |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run (no GDS yet) | |
 | port budgets, slew, crossings | the specification's limits | constraints written, not yet timed on a routed database | |
@@ -42,8 +42,7 @@ self-checking testbench with ten runs that pass on the RTL, the Murphi models of
 the channel-state protocol and the load pipeline, the flow through placement
 with scan, and the floorplan check.
 
-Open: setup timing (the checksum unit's one-cycle sums from lanes spread over
-the north band, and the fan-out groups listed in runs/06), hold repair, clock tree, routing, GDS with seal ring and fill,
+Open: hold repair, clock tree, routing, GDS with seal ring and fill,
 the full sign-off run in all three modes, IR drop in `func` and `bist`, the
 netlist BIST simulation, the scan shift simulation, and the mutant survivors.
 The testbench runs take 42 to 58 s together against the 40 s that sign-off prefers. The worst measured block
