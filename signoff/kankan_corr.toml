@@ -22,6 +22,16 @@ sdc = ["flow/constraints/bist.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+[[timing.macro_pin]]
+name = ["pad_east_spi_miso/pad", "pad_east_irq/pad", "pad_east_pps_out/pad", "pad_east_fault/pad",
+        "pad_south_scan_out_0/pad", "pad_south_scan_out_1/pad", "pad_south_scan_out_2/pad",
+        "pad_north_bist_done/pad", "pad_north_bist_pass/pad"]
+reason = "the output pads' Liberty limits (0.7 to 2.6 pF) lie below the 10 pF board load that the specification gives; their tables reach 10 to 30 pF"
+
+[[timing.macro_pin]]
+name = ["*/macro/A_DOUT*"]
+reason = "the SRAM Liberty states A_DOUT's max_capacitance as 6.4e-14 under a pF unit, which no load meets; the pins' load table ends at 0.064 pF"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
