@@ -37,7 +37,7 @@ LAYOUT_FAULTS := \
 	chain_open:check_floorplan:place:FAIL:three_scan_chains \
 	chain_open:check_floorplan:place:FAIL:chains_within_10
 
-.PHONY: check-layout check-layout-faults
+.PHONY: check-layout check-layout-faults power-bist
 
 # Check a placed or routed database
 check-layout:
@@ -77,3 +77,7 @@ check-layout-faults:
 	done; \
 	echo "check-layout-faults: $$missed missed"; \
 	test $$missed -eq 0
+
+# Judge power and static drop in memory BIST on the routed design
+power-bist:
+	signoff run signoff/kankan_corr_bist.toml --only lock,power,ir -j $(LAYOUT_THREADS)
