@@ -42,3 +42,17 @@ scan-shift: scan-chains $(SIM_CELLS)
 # Repeat on the routed database
 scan-shift-final:
 	$(MAKE) scan-shift SCAN_ODB=$(BUILD)/flow/6_final.odb
+
+# Reset the RTL from unknown and check that no output stays unknown
+XPROP_DIR = $(VERIFY_DIR)/xprop
+XPROP_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+XPROP_RTL = $(filter-out rtl/corr_lane.sv,$(sort $(wildcard rtl/*.sv)))
+
+xprop: $(SIM_CELLS)
+	@mkdir -p $(XPROP_DIR)
+	python3 scripts/xprop_lanes.py --liberty $(XPROP_LIBERTY) --out $(XPROP_DIR)/corr_lane.v
+	iverilog -g2012 -DFUNCTIONAL -s xprop_tb -o $(XPROP_DIR)/xprop.vvp tb/xprop/xprop_tb.sv $(XPROP_RTL) \
+	  $(XPROP_DIR)/corr_lane.v $(KIT_UDP) $(SIM_CELLS) $(KIT_PADS) $(KIT_SRAM) > $(XPROP_DIR)/build.log 2>&1 \
+	  || { tail -20 $(XPROP_DIR)/build.log; echo "XPROP FAIL build"; exit 1; }
+	set -o pipefail; vvp -n $(XPROP_DIR)/xprop.vvp 2>&1 | tee $(XPROP_DIR)/xprop.log
+	@test "$$(grep -E '^XPROP (PASS|FAIL)' $(XPROP_DIR)/xprop.log | tail -1)" = "XPROP PASS"
