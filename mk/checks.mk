@@ -3,6 +3,7 @@
 LAYOUT_DIR ?= $(BUILD)/lcheck
 LAYOUT_ODB ?= $(BUILD)/be/6_final.odb
 LAYOUT_STAGE ?= route
+LAYOUT_GDS ?=
 LAYOUT_THREADS ?= 2
 LAYOUT_GOOD_ODB ?= $(BUILD)/flow/4_place.odb
 LAYOUT_OPENROAD = FLOW_OUT=$(LAYOUT_DIR) FLOW_THREADS=$(LAYOUT_THREADS) openroad -no_init -exit -threads $(LAYOUT_THREADS)
@@ -10,8 +11,9 @@ LAYOUT_OPENROAD = FLOW_OUT=$(LAYOUT_DIR) FLOW_THREADS=$(LAYOUT_THREADS) openroad
 # Each fault is {name script stage verdict item}: the named check must give
 # the verdict on the planted database. The script is check_layout or
 # check_floorplan. A name of none takes the good database unchanged, and
-# missing takes a file that does not exist. output_direct is the positive
-# control: it wires sbuf0's outputs straight to their registers.
+# missing takes a file that does not exist. The faults named gds_ also
+# write a GDS of the corner. output_direct and gds_clean are positive
+# controls: the first wires sbuf0's outputs straight to their registers.
 LAYOUT_FAULTS := \
 	missing:check_layout:route:FAIL:database \
 	none:check_layout:route:FAIL:routed_database_holds_signal_wires \
@@ -34,6 +36,9 @@ LAYOUT_FAULTS := \
 	input_inverter:check_layout:place:FAIL:dump_inputs_come_from_registers_through_buffers_only \
 	tie_low:check_layout:place:FAIL:sbuf1_ties_and_clock \
 	layers_high:check_layout:place:FAIL:routing_layers_end_on_metal5_or_below \
+	gds_clean:check_layout:place:PASS:corner_of_the_gds_holds_topmetal2_only \
+	gds_fill:check_layout:place:FAIL:corner_of_the_gds_holds_topmetal2_only \
+	gds_unreadable:check_layout:place:FAIL:corner_of_the_gds_holds_topmetal2_only \
 	chain_open:check_floorplan:place:FAIL:three_scan_chains \
 	chain_open:check_floorplan:place:FAIL:chains_within_10
 
@@ -42,7 +47,7 @@ LAYOUT_FAULTS := \
 # Check a placed or routed database
 check-layout:
 	@mkdir -p $(LAYOUT_DIR)
-	set -o pipefail; LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_STAGE=$(LAYOUT_STAGE) $(LAYOUT_OPENROAD) scripts/check_layout.tcl 2>&1 \
+	set -o pipefail; LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_GDS=$(LAYOUT_GDS) LAYOUT_STAGE=$(LAYOUT_STAGE) $(LAYOUT_OPENROAD) scripts/check_layout.tcl 2>&1 \
 	  | tee $(LAYOUT_DIR)/check_layout.log | grep '^check:'
 
 # Plant each fault in a copy of the placed database and see its check give its verdict
@@ -54,6 +59,7 @@ check-layout-faults:
 	  IFS=: read fault script stage verdict item <<< "$$entry"; \
 	  database=$(LAYOUT_DIR)/faults/$$fault.odb; \
 	  log=$(LAYOUT_DIR)/faults/$$fault.$$script.log; \
+	  rm -f $(LAYOUT_DIR)/faults/$$fault.gds; \
 	  case $$fault in \
 	    none) database=$(LAYOUT_GOOD_ODB) ;; \
 	    missing) rm -f $$database ;; \
@@ -62,7 +68,8 @@ check-layout-faults:
 	         echo "fault $$fault: planting failed, see $(LAYOUT_DIR)/faults/$$fault.plant.log"; missed=$$((missed + 1)); continue; \
 	       fi ;; \
 	  esac; \
-	  LAYOUT_ODB=$$database CHECK_ODB=$$database LAYOUT_STAGE=$$stage LAYOUT_PENDING=/dev/null \
+	  gds=$(LAYOUT_DIR)/faults/$$fault.gds; test -f $$gds || gds=; \
+	  LAYOUT_ODB=$$database CHECK_ODB=$$database LAYOUT_GDS=$$gds LAYOUT_STAGE=$$stage LAYOUT_PENDING=/dev/null \
 	    $(LAYOUT_OPENROAD) scripts/$$script.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  line=$$(grep -F "[$$item]" $$log | head -1); \

@@ -37,6 +37,7 @@ set open 0
 set failed 0
 proc verdict {name ok detail} {
   global passed open failed pending
+  set detail [string map {"\n" " "} $detail]
   set item [string trim [regsub -all {[^a-z0-9]+} [string tolower $name] _] _]
   if {$ok} {
     incr passed
@@ -230,6 +231,45 @@ if {$layout_stage eq "route"} {
     "[llength $fills] shapes on [lsort -unique $fills] of [llength [$block getFills]] fill shapes"
 } else {
   puts "check: SKIP corner signal wires and fill (a placed database has neither)"
+}
+
+# Check the corner of the GDS
+# Only TopMetal2 (layer 134) and the boundary markers (layer 189) may be
+# drawn there. KLayout lists every layer with shapes over the corner.
+set gds_program {
+import sys
+import klayout.db as kdb
+layout = kdb.Layout()
+layout.read(sys.argv[1])
+corner = kdb.DBox(*map(float, sys.argv[2:6]))
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    count = 0
+    for cell in layout.top_cells():
+        shapes = cell.begin_shapes_rec_overlapping(index, corner)
+        while not shapes.at_end():
+            count += 1
+            shapes.next()
+    if count:
+        print(f"layer {info.layer}/{info.datatype}/{info.name or '-'} {count}")
+print("layers done")
+}
+set layout_gds [expr {[info exists ::env(LAYOUT_GDS)] ? $::env(LAYOUT_GDS) : ""}]
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set listing ""
+if {$layout_gds eq ""} {
+  puts "check: SKIP corner of the GDS (no LAYOUT_GDS given)"
+} elseif {![file readable $layout_gds] || [catch {exec $python -c $gds_program $layout_gds \
+             [um $cx1] [um $cy1] [um $cx2] [um $cy2] 2>@1} listing] || ![string match "*layers done" $listing]} {
+  verdict "corner of the GDS holds TopMetal2 only" 0 "$layout_gds not read: [string range $listing end-200 end]"
+} else {
+  set drawn {}
+  foreach {- layer count} [regexp -all -inline -line {^layer (\S+) (\d+)$} $listing] {
+    if {![regexp {^(134|189)/} $layer] && ![string match */OUTLINE $layer]} {
+      lappend drawn "$layer $count"
+    }
+  }
+  verdict "corner of the GDS holds TopMetal2 only" [expr {![llength $drawn]}] "[llength $drawn] other layers: [lrange $drawn 0 3]"
 }
 
 # Find the pad cell of a port

@@ -183,6 +183,35 @@ switch $fault {
   chain_open {
     [[port_pad "scan_in\[0\]"] findITerm p2c] disconnect
   }
+  gds_clean -
+  gds_fill {
+    # Write a GDS of the die outline and a TopMetal2 strap over the corner,
+    # with Metal2 fill there too for gds_fill
+    lassign $corner x1 y1 x2 y2
+    set die [$block getDieArea]
+    set shapes [list 189 4 0 0 [$die xMax] [$die yMax] 134 0 $x1 [expr {$y1 + 1000}] $x2 [expr {$y1 + 3200}]]
+    if {$fault eq "gds_fill"} {
+      lappend shapes 10 22 [expr {$x1 + 5000}] [expr {$y1 + 5000}] [expr {$x1 + 10000}] [expr {$y1 + 7000}]
+    }
+    set program {
+import sys
+import klayout.db as kdb
+layout = kdb.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("kankan_corr")
+values = [int(word) for word in sys.argv[2:]]
+for index in range(0, len(values), 6):
+    layer, datatype, *box = values[index:index + 6]
+    top.shapes(layout.layer(layer, datatype)).insert(kdb.Box(*box))
+layout.write(sys.argv[1])
+}
+    exec $::env(PYTHON_EXE) -c $program [file rootname $::env(FAULT_ODB)].gds {*}$shapes
+  }
+  gds_unreadable {
+    set handle [open [file rootname $::env(FAULT_ODB)].gds w]
+    puts $handle "not a GDS stream"
+    close $handle
+  }
   default {
     error "unknown fault $fault"
   }
