@@ -27,13 +27,13 @@ scan-chains:
 	@mkdir -p $(SCAN_DIR)
 	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$(SCAN_DIR)/netlist.v openroad -no_init -exit -threads 1 scripts/scan_netlist.tcl
 	set -o pipefail; python3 scripts/scan_chains.py $(SCAN_DIR)/netlist.v --report $(SCAN_REPORT) \
-	  --models $(KIT_CELLS) $(KIT_PADS) $(firstword $(KIT_SRAM)) --out $(SCAN_DIR)/lengths.args \
+	  --models $(KIT_CELLS) $(KIT_PADS) $(firstword $(KIT_SRAM)) --out $(SCAN_DIR)/lengths.args --resets $(SCAN_DIR)/scan_resets.svh \
 	  2>&1 | tee $(SCAN_DIR)/chains.log
 
 # Shift patterns through every chain of the netlist
 scan-shift: scan-chains $(SIM_CELLS)
 	@echo "scan shift: building the bench on $(SCAN_DIR)/netlist.v"
-	iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o $(SCAN_DIR)/scan_shift.vvp tb/scan/scan_shift_tb.sv \
+	iverilog -g2012 -DFUNCTIONAL -I $(SCAN_DIR) -s scan_shift_tb -o $(SCAN_DIR)/scan_shift.vvp tb/scan/scan_shift_tb.sv \
 	  $(SCAN_DIR)/netlist.v $(KIT_UDP) $(SIM_CELLS) $(KIT_PADS) $(KIT_SRAM) > $(SCAN_DIR)/build.log 2>&1 \
 	  || { tail -20 $(SCAN_DIR)/build.log; echo "SCAN SHIFT FAIL build"; exit 1; }
 	set -o pipefail; vvp -n $(SCAN_DIR)/scan_shift.vvp $$(cat $(SCAN_DIR)/lengths.args) 2>&1 | tee $(SCAN_DIR)/shift.log

@@ -60,6 +60,13 @@ module scan_shift_tb;
   int mismatches [CHAINS];
   int first_one [CHAINS];
   int failures;
+  int wrong;
+  string first_wrong;
+  int reset_failures;
+
+  // Check the clear of every flip-flop
+  // The chain trace writes this task from the netlist.
+  `include "scan_resets.svh"
 
   // Give the bit that enters a chain before shift edge index
   // A block of 0011 is followed by a block of 0101, each started one bit
@@ -101,6 +108,12 @@ module scan_shift_tb;
     // scan_mode replaces every internal reset by rst_n, and spi_cs_n stays
     // high, which would hold the SPI frame logic in reset outside test mode.
     #(RESET_NS);
+    check_resets(1'b0, wrong, first_wrong);
+    reset_failures = (wrong != 0);
+    $display("scan shift: %0d flip-flop clears not low while rst_n is low", wrong);
+    if (wrong != 0) begin
+      $display("scan shift: first %s", first_wrong);
+    end
     rst_n = 1'b1;
     #(PERIOD_NS);
     $display("scan shift: rst_n released at %0t, shifting", $time);
@@ -111,6 +124,13 @@ module scan_shift_tb;
         scan_in[chain] = stream_bit(chain, edge_index);
       end
       #(PERIOD_NS / 2.0 - 1.0);
+      check_resets(1'b1, wrong, first_wrong);
+      if (wrong != 0) begin
+        reset_failures++;
+        if (reset_failures <= 5) begin
+          $display("scan shift: %0d flip-flop clears not high before edge %0d, first %s", wrong, edge_index, first_wrong);
+        end
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         logic expected;
         expected = (edge_index < length[chain]) ? 1'b0 : stream_bit(chain, edge_index - length[chain]);
@@ -143,10 +163,14 @@ module scan_shift_tb;
         failures++;
       end
     end
+    $display("scan shift: %0d checks found a flip-flop clear away from rst_n", reset_failures);
+    if (reset_failures != 0) begin
+      failures++;
+    end
     if (failures == 0) begin
       $display("SCAN SHIFT PASS");
     end else begin
-      $display("SCAN SHIFT FAIL %0d chains", failures);
+      $display("SCAN SHIFT FAIL %0d", failures);
     end
     $finish;
   end
