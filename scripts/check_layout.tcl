@@ -16,9 +16,10 @@ if {$layout_stage ni {place route}} {
 }
 
 # Read the open items of this check
-# A row of signoff/pending (or LAYOUT_PENDING) whose key is floorplan/ITEM (placed) or
-# layout/ITEM (routed), ITEM a check's name in lower case with underscores
-# and * allowed, turns that check's failure into an open item.
+# A row of signoff/pending (or of LAYOUT_PENDING) whose key is floorplan/ITEM
+# on a placed database or layout/ITEM on a routed one turns that check's
+# failure into an open item. ITEM is the check's name in lower case with
+# underscores, as printed in brackets, and may hold *.
 set pending_prefix [expr {$layout_stage eq "place" ? "floorplan" : "layout"}]
 set pending_file [expr {[info exists ::env(LAYOUT_PENDING)] ? $::env(LAYOUT_PENDING) : "signoff/pending"}]
 set pending {}
@@ -196,6 +197,7 @@ verdict "corner crossed by TopMetal2 supply wires only" [expr {![llength $shapes
 # Check the signal wires and fill in the corner
 if {$layout_stage eq "route"} {
   set shapes {}
+  set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
@@ -203,7 +205,6 @@ if {$layout_stage eq "route"} {
     if {$wire eq "NULL"} {
       continue
     }
-    set paths [odb::dbWirePathItr]
     $paths begin $wire
     while {[$paths getNextPath $path]} {
       while {[$paths getNextShape $path_shape]} {
