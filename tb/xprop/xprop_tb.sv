@@ -8,7 +8,7 @@ module xprop_tb;
   localparam real FE_CLK_NS = 61.095;
   localparam real SCK_NS = 50.0;
   localparam real POWER_UP_NS = 20.0;
-  localparam real RESET_NS = 250.0;
+  localparam real RESET_NS = 200.0;
   localparam int OUTPUTS = 9;
 
   logic       clk = 1'bx;
@@ -180,8 +180,9 @@ module xprop_tb;
     tcap = 1'b0;
     bist_start = 1'b0;
 
-    // Hold rst_n low for longer than its 200 ns minimum, then release it
-    // The release falls 36 ns after a rising fe_clk edge, away from either edge.
+    // Hold rst_n low for its minimum length, then release it
+    // The release comes 13.8 ns before a rising fe_clk edge and 47.3 ns after
+    // the one before.
     #(RESET_NS);
     for (int i = 0; i < OUTPUTS; i++) begin
       if (known_from[i] < 0.0) begin
