@@ -9,8 +9,8 @@ KIT_SRAM := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM_CELLS := $(VERIFY_DIR)/sg13g2_stdcell_sim.v
 
-SCAN_ODB ?= $(BUILD)/flow/4_place.odb
-SCAN_REPORT ?= $(BUILD)/flow/reports/scan_chains.txt
+SCAN_ODB ?= $(FLOW_DIR)/4_place.odb
+SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
 SCAN_DIR = $(VERIFY_DIR)/scan/$(basename $(notdir $(SCAN_ODB)))
 
 .PHONY: verify verify-faults scan-chains scan-shift scan-shift-final xprop
@@ -41,7 +41,7 @@ scan-shift: scan-chains $(SIM_CELLS)
 
 # Repeat on the routed database
 scan-shift-final:
-	$(MAKE) scan-shift SCAN_ODB=$(BUILD)/flow/6_final.odb
+	$(MAKE) scan-shift SCAN_ODB=$(FLOW_DIR)/6_final.odb
 
 # Reset the RTL from unknown and check that no output stays unknown
 XPROP_DIR = $(VERIFY_DIR)/xprop
