@@ -1,0 +1,112 @@
+# Global routing of kankan_corr
+
+source flow/platform.tcl
+set out $::env(FLOW_OUT)
+set reports $::env(FLOW_REPORTS)
+read_db $out/5_cts.odb
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Route signals and clocks on Metal2 to Metal5
+# Metal1 carries the rails, and Metal5 above the SRAMs their supply straps.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Derate the routing layers
+# Metal2 holds the pin access of every cell, and keeping part of it free
+# shortens detailed routing. Larger derates (0.65 and 0.5 on Metal2 and
+# Metal3) left overflow at the mouths of the SRAM channels and beside the
+# east pads, where nets pass around the macros.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
+# Put a diode beside every SRAM input and every gate that an SRAM drives
+# The diode goes at the pin and joins the fence group of the cell beside
+# it, and legalization then finds it a site nearby. The SRAMs sit on the
+# core's west and east edges, so their pins face the logic.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc place_diode {iterm group x y} {
+  global block diode_master diodes
+  set diode [odb::dbInst_create $block $diode_master "sram_diode_$diodes"]
+  incr diodes
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$iterm getNet]
+  if {$group ne "NULL"} {
+    $group addInst $diode
+  }
+}
+set halo [expr {round(5.0 * $dbu)}]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  regexp {([^./]+)[./]macro$} [$macro getName] -> wrapper
+  set group [$block findGroup "${wrapper}_cells"]
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$iterm isInputSignal]} {
+      set y [expr {[$pin yMin] <= [$box yMin] ? [$box yMin] - $halo - [$diode_master getHeight] : [$box yMax] + $halo}]
+      place_diode $iterm $group $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne $macro} {
+          lassign [[$load getInst] getLocation] load_x load_y
+          place_diode $load [[$load getInst] getGroup] $load_x $load_y
+        }
+      }
+    }
+  }
+}
+puts "grt: placed $diodes diodes at SRAM pins and at the gates they drive"
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Route globally
+# The router fails the stage where congestion remains after its own
+# iterations, so that detailed routing starts from a clean guide.
+global_route -congestion_iterations 30 -verbose -congestion_report_file $reports/grt_congestion.rpt
+
+# Repair antennas
+estimate_parasitics -global_routing
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+
+# Fill the free sites with decap cells ahead of detailed routing
+# The kit's Activ and poly fill does not finish on a die this size, and the
+# cells alone leave both under the density rules. Decap cells placed before
+# routing add both and stay clear of the wires, where placed afterwards
+# they break Metal1 spacing.
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+write_db $out/5_grt.odb
+
+# Report overflow and timing at both corners
+estimate_parasitics -global_routing
+set handle [open $reports/grt_summary.txt w]
+puts $handle "diodes_at_sram_pins $diodes"
+foreach corner {slow fast} {
+  puts $handle [format "setup_wns_%s_ns %.3f" $corner [sta::worst_slack -max -corner $corner]]
+  puts $handle [format "setup_tns_%s_ns %.3f" $corner [sta::total_negative_slack -max -corner $corner]]
+  puts $handle [format "hold_wns_%s_ns %.3f" $corner [sta::worst_slack -min -corner $corner]]
+  puts $handle [format "hold_tns_%s_ns %.3f" $corner [sta::total_negative_slack -min -corner $corner]]
+}
+close $handle
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/grt_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $reports/grt_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_drv.txt
+puts [exec cat $reports/grt_summary.txt]

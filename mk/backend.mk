@@ -1,0 +1,32 @@
+# Back-end flow from the clock tree to GDS
+# Each stage restarts from the database of the one before it, under the
+# same content-hash stamps as the front of the flow. make final runs them
+# all and leaves 6_final.odb and 6_final.gds in the flow folder.
+
+PYTHON_EXE ?= python3
+SDC_FILES = $(wildcard flow/constraints/*.sdc)
+
+CTS_INPUTS = $(FLOW_DIR)/place.stamp flow/cts.tcl flow/platform.tcl scripts/report_clock_tree.tcl $(SDC_FILES)
+GRT_INPUTS = $(FLOW_DIR)/cts.stamp flow/grt.tcl flow/platform.tcl $(SDC_FILES)
+ROUTE_INPUTS = $(FLOW_DIR)/grt.stamp flow/route.tcl flow/platform.tcl
+FINISH_INPUTS = $(FLOW_DIR)/route.stamp flow/finish.tcl flow/platform.tcl $(SDC_FILES)
+GDS_INPUTS = $(FLOW_DIR)/finish.stamp flow/gds.py
+
+.PHONY: cts grt route finish gds final
+
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),$(FLOW_DIR)/5_cts.odb,$(OPENROAD) flow/cts.tcl)
+
+grt: cts
+	$(call run_stage,grt,$(GRT_INPUTS),$(FLOW_DIR)/5_grt.odb,$(OPENROAD) flow/grt.tcl)
+
+route: grt
+	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_DIR)/5_route.odb,$(OPENROAD) flow/route.tcl)
+
+finish: route
+	$(call run_stage,finish,$(FINISH_INPUTS),$(FLOW_DIR)/6_final.odb,$(OPENROAD) flow/finish.tcl)
+
+gds: finish
+	$(call run_stage,gds,$(GDS_INPUTS),$(FLOW_DIR)/6_final.gds,$(PYTHON_EXE) flow/gds.py)
+
+final: gds
