@@ -47,6 +47,7 @@ scan-shift-final:
 XPROP_DIR = $(VERIFY_DIR)/xprop
 XPROP_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 XPROP_RTL = $(filter-out rtl/corr_lane.sv,$(sort $(wildcard rtl/*.sv)))
+XPROP_RUN_NS ?= 2300000
 
 xprop: $(SIM_CELLS)
 	@mkdir -p $(XPROP_DIR)
@@ -58,7 +59,7 @@ xprop: $(SIM_CELLS)
 	iverilog -g2012 -DFUNCTIONAL -s xprop_tb -o $(XPROP_DIR)/xprop.vvp tb/xprop/xprop_tb.sv $(XPROP_RTL) \
 	  $(XPROP_DIR)/corr_lane.v $(KIT_UDP) $(SIM_CELLS) $(KIT_PADS) $(KIT_SRAM) > $(XPROP_DIR)/build.log 2>&1 \
 	  || { tail -20 $(XPROP_DIR)/build.log; echo "XPROP FAIL build"; exit 1; }
-	set -o pipefail; vvp -n $(XPROP_DIR)/xprop.vvp 2>&1 | tee $(XPROP_DIR)/xprop.log
+	set -o pipefail; vvp -n $(XPROP_DIR)/xprop.vvp +run_ns=$(XPROP_RUN_NS) 2>&1 | tee $(XPROP_DIR)/xprop.log
 	@test "$$(grep -E '^XPROP (PASS|FAIL)' $(XPROP_DIR)/xprop.log | tail -1)" = "XPROP PASS"
 
 # Plant each fault and see the named step fail for the stated reason
@@ -86,7 +87,7 @@ verify-faults: scan-chains $(SIM_CELLS)
 	  log=$(FAULT_DIR)/$$fault.$$step.log; \
 	  if [ $$step = xprop ]; then \
 	    sed "s/      time_value <= '0;/      time_value <= time_value;/" rtl/time_base.sv > $(FAULT_DIR)/time_base.sv; \
-	    $(MAKE) --no-print-directory xprop XPROP_DIR=$(FAULT_DIR)/xprop \
+	    $(MAKE) --no-print-directory xprop XPROP_DIR=$(FAULT_DIR)/xprop XPROP_RUN_NS=150000 \
 	      XPROP_RTL="$(filter-out rtl/time_base.sv,$(XPROP_RTL)) $(FAULT_DIR)/time_base.sv" > $$log 2>&1; \
 	    verdict=$$(grep -E '^XPROP (PASS|FAIL)' $$log | tail -1); \
 	  else \

@@ -10,6 +10,7 @@ module xprop_tb;
   localparam real POWER_UP_NS = 20.0;
   localparam real RESET_NS = 200.0;
   localparam int OUTPUTS = 9;
+  localparam real BLOCK_RUN_NS = 2_300_000.0;
 
   logic       clk = 1'bx;
   logic       rst_n = 1'bx;
@@ -67,6 +68,14 @@ module xprop_tb;
   int    samples = 0;
   int    failures = 0;
   logic [55:0] word;
+  real   run_ns;
+
+  // Take the run length, by default to the release of the first block
+  initial begin
+    if (!$value$plusargs("run_ns=%f", run_ns)) begin
+      run_ns = BLOCK_RUN_NS;
+    end
+  end
 
   // Run the clocks from the end of power-up
   initial begin
@@ -195,7 +204,7 @@ module xprop_tb;
     checking = 1'b1;
     $display("xprop: rst_n released at %0.1f ns, checking every output", $realtime);
 
-    // Wait for the memory clearing, then read ID and enable every interrupt
+    // Wait for the memory clearing and read ID
     #(5000.0);
     spi_frame(8'h03, 16'h0000, '0, word);
     $display("xprop: ID reads %h", word);
@@ -203,6 +212,22 @@ module xprop_tb;
       $display("xprop: ID should read 4b43 in bits 15:0");
       failures++;
     end
+
+    // Run the memory BIST from its pad
+    bist_start = 1'b1;
+    #(100.0);
+    bist_start = 1'b0;
+    #(1000.0);
+    $display("xprop: bist_done is %b while the BIST runs", bist_done);
+    wait (bist_done === 1'b1);
+    $display("xprop: bist_done rose at %0.1f ns, bist_pass %b", $realtime, bist_pass);
+    #(6000.0);
+
+    // Enable channels 0 and 5 at one chip in 16 samples, every interrupt, and the replay
+    spi_frame(8'h02, 16'h1000, {4'h1, 25'h1000000, 27'h0}, word);
+    spi_frame(8'h02, 16'h1001, {1'b1, 35'h0, 10'h2A5, 10'h3FF}, word);
+    spi_frame(8'h02, 16'h100A, {4'h2, 25'h1000000, 27'h0}, word);
+    spi_frame(8'h02, 16'h100B, {1'b1, 35'h0, 10'h15A, 10'h3FF}, word);
     spi_frame(8'h02, 16'h0004, 56'hFF, word);
     spi_frame(8'h02, 16'h0001, 56'h1, word);
 
@@ -216,17 +241,18 @@ module xprop_tb;
       failures++;
     end
 
-    // Run the memory BIST from its pad
-    bist_start = 1'b1;
-    #(100.0);
-    bist_start = 1'b0;
-    #(1000.0);
-    $display("xprop: bist_done is %b while the BIST runs", bist_done);
-    wait (bist_done === 1'b1);
-    $display("xprop: bist_done rose at %0.1f ns, bist_pass %b", $realtime, bist_pass);
-    #(6000.0);
+    // Let the first block fill and replay
+    if (run_ns > $realtime) begin
+      #(run_ns - $realtime);
+    end
     spi_frame(8'h03, 16'h0002, '0, word);
-    $display("xprop: STATUS reads %h", word);
+    $display("xprop: STATUS reads %h at %0.1f ns", word, $realtime);
+    spi_frame(8'h03, 16'h0005, '0, word);
+    $display("xprop: RING reads %h", word);
+    if (run_ns >= BLOCK_RUN_NS && (word[15:8] === 8'd0 || $isunknown(word))) begin
+      $display("xprop: the first block released no record, so the replay went unchecked");
+      failures++;
+    end
 
     // Report each output
     checking = 1'b0;
@@ -247,7 +273,8 @@ module xprop_tb;
 
   // Stop a run that hangs
   initial begin
-    #(2_000_000.0);
+    #1.0;
+    #(run_ns + 1_000_000.0);
     $display("XPROP FAIL watchdog at %0.1f ns", $realtime);
     $finish;
   end
