@@ -20,12 +20,12 @@ the specification's Protocol model section.
      - Idle lanes keep their last products, so the checksum adds them every cycle and every pass with a disabled channel, and the seventh pass, mismatches
      - high
      - products registered as ``valid ? product : 0``, ``A`` cleared at every load with the clock running, gate closed one cycle after ``valid`` falls
-     - inject_lane (channels 30 to 35 disabled, and the seventh-pass recovery on lane 0 beside five idle lanes). Not written yet: an assertion that a gated lane's products are zero
+     - inject_lane (channels 30 to 35 disabled, and the seventh-pass recovery on lane 0 beside five idle lanes). Every run that arms no lane upset fails on a raised ``fault`` and reads no mismatch in ``COUNTS`` at its end (drift and inject_tmr_ecc have idle lanes in every pass), which a gated lane holding a product would break
    * - R2
      - Clock drift puts zero, one or two epochs of a channel in a block, so two dump slots a channel lose or tear dumps
      - high
      - ring of 130 tagged records with release and read pointers and an overflow flag, sized for ten lanes
-     - drift (+29 and -29 ppm channels, epoch across a block edge). Not written yet: an elaboration check at ``LANES`` 6 to 10
+     - drift (+29 and -29 ppm channels, epoch across a block edge), ``make bench-lanes`` (the core elaborates at ``LANES`` 6 to 10 and the memory map figures of the testbench fit each)
    * - R3
      - Clearing the accumulators at an epoch makes dS equal the pre-epoch sum, so every pass mismatches
      - high
@@ -95,29 +95,29 @@ the specification's Protocol model section.
      - A write of word B in the three cycles between the read of B and its data clears nothing, and the flag cleared on return loses it
      - high
      - pending flag cleared in the cycle that word B is read
-     - not written yet: a B write in each cycle around the load of its channel
+     - overrun (word B of one channel in each of passes 2 to 5 written 1, 2, 3 and 4 cycles after the read of word B, the new load tag in the next block's state in every case)
    * - M2
      - A state frame inside an initialization write-back returns word 0 new and word 1 old without ``torn``
      - medium
      - ``torn`` also set by a write-back to the frame's channel
-     - not written yet: a state frame over the load of an initializing channel
+     - overrun (a state frame whose word 0 is read before the write-back of its channel and word 1 after it must be torn or coherent)
    * - M3
      - An overrun with a record in flight writes that record into the new block's part of the ring
      - medium
      - the overrun waits for the writer, then discards
-     - overrun (overruns with epochs in every block). Not written yet: an overrun placed on a record in flight
+     - overrun (an overrun while the writer collects a record of pass 0, then only records of the completed block in the ring)
    * - M4
      - An overrun during a write-back leaves bank ``b`` with a mixed state, or loses the initialization
      - medium
      - a started burst is finished, a flag taken but not yet written back is given back
-     - not written yet: an overrun in each cycle of an initializing load
+     - overrun (overruns on the fourth write-back slot of lanes 1 and 5 and between the read of word B and the write-back of lane 4, then the whole initialized state in bank ``b`` and in the records). Each overrun hits one cycle of the load, not every cycle
    * - M5
      - With the store waiting for pending dumps, a lane can be loaded before the store has read it
      - high
      - a lane is loaded only after the checker and the store have read it
-     - inject_lane, drift. Not written yet: a pending dump on every lane at a pass end
+     - inject_lane, drift, overrun (dumps pending on all six lanes at the ends of passes 2, 3 and 4 of block 4 and on five at the others, then the stored epoch counts and tags in block 5)
    * - M6
      - If the host always went first, a host asking every cycle would stop a load
      - low
      - host first only if it was not served last
-     - not written yet: back-to-back state reads during loads
+     - not reachable at the pads, because SPI asks for at most one word in 56 bits (336 cycles). The overrun run reads state frames while loads run
