@@ -3,7 +3,7 @@
 LAYOUT_DIR ?= $(BUILD)/lcheck
 LAYOUT_ODB ?= $(BUILD)/be/6_final.odb
 LAYOUT_STAGE ?= route
-LAYOUT_GDS ?=
+LAYOUT_GDS ?= $(wildcard $(LAYOUT_ODB:.odb=.gds))
 LAYOUT_THREADS ?= 2
 LAYOUT_GOOD_ODB ?= $(BUILD)/flow/4_place.odb
 LAYOUT_OPENROAD = FLOW_OUT=$(LAYOUT_DIR) FLOW_THREADS=$(LAYOUT_THREADS) openroad -no_init -exit -threads $(LAYOUT_THREADS)
