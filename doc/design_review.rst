@@ -55,7 +55,7 @@ the specification's Protocol model section.
      - In shift, a 0 through a reset synchronizer or ``spi_cs_n`` high clears flops on the chain
      - high
      - every internal reset replaced by ``rst_n`` in ``scan_mode``
-     - not written yet: the scan shift simulation through all three chains. Shift-mode constraints pass the early sign-off run
+     - ``make scan-shift``: after a reset in test mode with ``spi_cs_n`` high, 0011 and 0101 are shifted through all three chains of the placed netlist, and every flip-flop's clear is checked low during reset and high before every shift edge. Shift-mode constraints pass the early sign-off run
    * - R9
      - A 2.35 mm die leaves 1.7 mm of core, less than the 1,569 um macro row plus a channel
      - high
