@@ -430,7 +430,8 @@ verdict "macro columns north to south" $order_ok [join $order_detail ", "]
 
 # Trace a macro pin through buffers to its registers
 # The answer is {registers path others}: register pins reached, the buffers
-# and registers on the way, and whatever else the path meets.
+# and registers on the way, and whatever else the path meets. Antenna diodes
+# load a path but are no logic on it.
 set buffer_masters {}
 proc is_buffer {inst} {
   global buffer_masters
@@ -458,10 +459,10 @@ proc trace_out {iterm} {
       lappend others "port [$port getName]"
     }
     foreach sink [$net getITerms] {
-      if {[pin_io $sink] eq "OUTPUT" || $sink eq $iterm} {
+      set inst [$sink getInst]
+      if {[pin_io $sink] eq "OUTPUT" || $sink eq $iterm || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
         continue
       }
-      set inst [$sink getInst]
       set pin [[$sink getMTerm] getName]
       if {[is_buffer $inst]} {
         lappend path $inst

@@ -155,6 +155,10 @@ switch $fault {
       $data disconnect
       $data connect $net
     }
+
+    # Load one pin with an antenna diode, which the check must pass over
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] fault_diode]
+    [$diode findITerm A] connect [[$macro findITerm "A_DOUT\[0\]"] getNet]
   }
   input_inverter {
     set macro [find_inst *dump/macro]
