@@ -1,0 +1,47 @@
+# Detailed routing of kankan_corr
+
+source flow/platform.tcl
+set out $::env(FLOW_OUT)
+set reports $::env(FLOW_REPORTS)
+read_db $out/5_grt.odb
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Route in detail on Metal2 to Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set route_options [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_options
+
+# Repair antennas on the routed wires
+# The rows are full of decap and filler cells by now, so the repair hops
+# layers instead of adding diodes. Each round reroutes the nets it touched.
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+  incr rounds
+  puts "route: antenna repair round $rounds"
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -jumper_only
+  detailed_route {*}$route_options
+}
+global_connect
+
+# Count what the router left
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set handle [open $reports/route_drc.rpt]
+  set violations [regexp -all {violation type:} [read $handle]]
+  close $handle
+}
+set antennas [check_antennas -report_file $reports/route_antennas.txt]
+set handle [open $reports/route_summary.txt w]
+puts $handle "router_violations $violations"
+puts $handle "antenna_violations $antennas"
+puts $handle "antenna_repair_rounds $rounds"
+close $handle
+write_db $out/5_route.odb
+
+# Stop on unrouted nets
+if {![design_is_routed]} {
+  error "route: nets are left unrouted"
+}
+puts [exec cat $reports/route_summary.txt]
