@@ -38,6 +38,50 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chain stitching are added in placement; scan_out is tied low in the RTL"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one test clock branch to another, so that shift holds across the skew between the branches"
+
+# Clock-domain crossings, as the specification's table of crossings gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["tcap", "spi_cs_n", "bist_start"]
+reason = "asynchronous pins, each a level through a two-stage synchronizer in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core.samples.toggle_sync[*].synchronizer.d_reg", "core.spi.request_sync.d_reg", "core.spi.reply_level_reg"]
+reason = "the three front-end word toggles, the SPI request toggle and the SPI reply toggle, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core.fe_word[*]_reg"]
+reason = "the front-end word is held for 16 fe_clk cycles and captured into the fill macro's write data on the voted, synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core.spi.spi_request_write_reg", "core.spi.spi_request_first_reg", "core.spi.spi_request_data[*]_reg",
+        "core.spi.spi_request_address[*]_reg"]
+reason = "the SPI request is held until the next request, at least one 56-bit word later, and captured in clk on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core.spi.reply_held[*]_reg"]
+reason = "the reply word is held until the next reply and loaded into the SPI shift register on the synchronized reply toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["core.spi.armed_reg", "rst_n"]
+modes = ["func", "bist"]
+reason = "SPI frame reset: asserted by rst_n or spi_cs_n high, released by the fall of spi_cs_n while spi_sck is low, and timed as recovery against spi_sck; the armed flag in clk is set 50 ns after spi_cs_n has been high and is static during a frame"
+
+[[crossing]]
+scheme = "static"
+from = ["spi_mosi", "fe_i", "fe_q"]
+modes = ["shift"]
+reason = "the tester holds the functional inputs steady while the chains shift"
+
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
