@@ -14,5 +14,7 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-# Port budgets count from the mean clock arrival
-source /opt/signoff/sdc.tcl
+# Port budgets count from the clock pin
+# The ports sit behind pads, so the board's budgets are pin timing: each
+# delay is taken from the edge at the clock pad, and the tree's insertion
+# delay counts against the budget.

@@ -20,17 +20,15 @@ set_disable_timing -from A1 -to X [get_cells -hierarchical *.select -filter "ref
 source flow/constraints/common.sdc
 
 # Front end, in fe_clk
-set outside [at_mean_arrival fe_clk]
-set_input_delay {*}$outside -max 27.0 [get_ports {fe_i* fe_q*}]
-set_input_delay {*}$outside -min 2.0 [get_ports {fe_i* fe_q*}]
+set_input_delay -clock fe_clk -max 27.0 [get_ports {fe_i* fe_q*}]
+set_input_delay -clock fe_clk -min 2.0 [get_ports {fe_i* fe_q*}]
 
 # SPI, in spi_sck
 # The host samples spi_miso at the rising edge after the one that launched it.
-set outside [at_mean_arrival spi_sck]
-set_input_delay {*}$outside -max 22.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$outside -min 2.0 [get_ports {spi_mosi spi_cs_n}]
-set_output_delay {*}$outside -max 24.0 [get_ports spi_miso]
-set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sck -max 22.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sck -min 2.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock spi_sck -max 24.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # Pulse per second, in clk
 # The budget is 12 ns from the clk pin to the pps_out pin, so the -max delay

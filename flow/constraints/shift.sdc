@@ -18,11 +18,10 @@ set_case_analysis 0 [get_ports {fe_clk spi_sck}]
 source flow/constraints/common.sdc
 
 # Scan ports, in clk
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 20.0 [get_ports {scan_in* scan_en}]
-set_input_delay {*}$outside -min 20.0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$outside -max 22.0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+set_input_delay -clock clk -max 20.0 [get_ports {scan_in* scan_en}]
+set_input_delay -clock clk -min 20.0 [get_ports {scan_in* scan_en}]
+set_output_delay -clock clk -max 22.0 [get_ports scan_out*]
+set_output_delay -clock clk -min 0.0 [get_ports scan_out*]
 
 # Functional pins, held by the tester
 # The tester holds these pins steady through shift and capture, so they are
