@@ -59,6 +59,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 write_db $out/4_place.odb
 
 # Report utilization
