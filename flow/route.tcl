@@ -12,20 +12,13 @@ set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_options [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options
-
-# Repair antennas on the routed wires
-# The rows are full of decap and filler cells by now, so the repair hops
-# layers instead of adding diodes. Each round reroutes the nets it touched.
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
-  incr rounds
-  puts "route: antenna repair round $rounds"
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -jumper_only
-  detailed_route {*}$route_options
-}
 global_connect
+write_db $out/5_route.odb
 
 # Count what the router left
+# Antennas are only counted here. Repair by layer hops found nothing to
+# change on the 67 nets left after routing, and the rows hold no free site
+# for a diode by now, so the margin belongs to the repair at global routing.
 set violations 0
 if {[file exists $reports/route_drc.rpt]} {
   set handle [open $reports/route_drc.rpt]
@@ -36,9 +29,7 @@ set antennas [check_antennas -report_file $reports/route_antennas.txt]
 set handle [open $reports/route_summary.txt w]
 puts $handle "router_violations $violations"
 puts $handle "antenna_violations $antennas"
-puts $handle "antenna_repair_rounds $rounds"
 close $handle
-write_db $out/5_route.odb
 
 # Stop on unrouted nets
 if {![design_is_routed]} {
