@@ -28,12 +28,12 @@ estimate_parasitics -placement
 detailed_placement
 write_db $out/5_cts_tree.odb
 
-# Read the constraints against the built tree
-# The port budgets count from the registers' mean clock arrival once
-# ::clock_tree_built is set, so the SDC is read again.
+# Time the built tree
+# The SDC leaves the clocks ideal, so the flow propagates them from here on.
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach corner {slow fast} {
   puts [format "cts: before repair, %s setup WNS %.3f ns TNS %.1f ns, hold WNS %.3f ns" $corner \

@@ -42,6 +42,7 @@ close $handle
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 set handle [open $reports/final_summary.txt w]

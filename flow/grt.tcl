@@ -9,6 +9,7 @@ set_dont_use $dont_use
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 

@@ -80,6 +80,7 @@ if {[info exists ::env(CLOCK_TREE_ODB)]} {
   source $platform/setRC.tcl
   set ::clock_tree_built 1
   read_sdc flow/constraints/func.sdc
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set clocks [expr {[info exists ::env(CLOCK_TREE_CLOCKS)] ? $::env(CLOCK_TREE_CLOCKS) : {clk fe_clk spi_sck}}]
   report_clock_tree $clocks $::env(CLOCK_TREE_REPORT)
