@@ -37,8 +37,8 @@ proc read_corner_parasitics {name} {
 }
 read_corner_parasitics 5_route
 
-set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
+set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 foreach corner {slow fast} {
   puts [format "eco: before, %s setup WNS %.3f ns TNS %.1f ns, hold WNS %.3f ns" $corner \

@@ -9,10 +9,11 @@ SDC_FILES = $(wildcard flow/constraints/*.sdc)
 CTS_INPUTS = $(FLOW_DIR)/place.stamp flow/cts.tcl flow/platform.tcl scripts/report_clock_tree.tcl $(SDC_FILES)
 GRT_INPUTS = $(FLOW_DIR)/cts.stamp flow/grt.tcl flow/platform.tcl $(SDC_FILES)
 ROUTE_INPUTS = $(FLOW_DIR)/grt.stamp flow/route.tcl flow/platform.tcl
-FINISH_INPUTS = $(FLOW_DIR)/route.stamp flow/finish.tcl flow/platform.tcl $(SDC_FILES)
+ECO_INPUTS = $(FLOW_DIR)/route.stamp flow/eco.tcl flow/platform.tcl $(SDC_FILES)
+FINISH_INPUTS = $(FLOW_DIR)/eco.stamp flow/finish.tcl flow/platform.tcl $(SDC_FILES)
 GDS_INPUTS = $(FLOW_DIR)/finish.stamp flow/gds.py
 
-.PHONY: cts grt route finish gds final
+.PHONY: cts grt route eco finish gds final
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(FLOW_DIR)/5_cts.odb,$(OPENROAD) flow/cts.tcl)
@@ -23,7 +24,10 @@ grt: cts
 route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_DIR)/5_route.odb,$(OPENROAD) flow/route.tcl)
 
-finish: route
+eco: route
+	$(call run_stage,eco,$(ECO_INPUTS),$(FLOW_DIR)/5_eco.odb,$(OPENROAD) flow/eco.tcl)
+
+finish: eco
 	$(call run_stage,finish,$(FINISH_INPUTS),$(FLOW_DIR)/6_final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: finish
