@@ -9,33 +9,19 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Extract the routed wires with the kit's rules and cut resistances
+# Read extracted parasitics of the routed wires
 # The estimates of the earlier stages read the long nets between the engine
 # and the far macros up to 5 ns too fast, so repair here works on extracted
-# parasitics. The slow corner takes the capacitance 12% high and the fast
-# one 12% low, the spread of the kit's extraction rules.
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-proc read_corner_parasitics {name} {
-  global out platform
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $out/$name.spef
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set handle [open $out/$name.spef]
-    set text [read $handle]
-    close $handle
-    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
-      error "eco: no capacitance unit in $out/$name.spef"
-    }
-    set handle [open $out/${name}_$corner.spef w]
-    puts -nonewline $handle $text
-    close $handle
+# parasitics, made in a session of their own.
+proc read_extracted {name} {
+  global out
+  exec env EXTRACT_ODB=$out/$name.odb EXTRACT_SPEF=$out/$name openroad -no_init -exit \
+    -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
     read_spef -corner $corner $out/${name}_$corner.spef
   }
 }
-read_corner_parasitics 5_route
+read_extracted 5_route
 
 read_sdc flow/constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -115,7 +101,7 @@ if {![design_is_routed]} {
 }
 
 # Report timing on a fresh extraction
-read_corner_parasitics 5_eco
+read_extracted 5_eco
 set handle [open $reports/eco_summary.txt w]
 puts $handle "cells_changed $touched"
 puts $handle "nets_rerouted [dict size $nets]"
