@@ -60,7 +60,7 @@ the specification's Protocol model section.
      - A 2.35 mm die leaves 1.7 mm of core, less than the 1,569 um macro row plus a channel
      - high
      - core about 1.96 mm, die about 2.7 mm, utilization over the core less the reserved corner
-     - floorplan, CI floorplan check (utilization, macros inside the core). Not run yet: sign-off's die and core figures and DRC with the seal ring
+     - floorplan, CI floorplan check (utilization, macros inside the core); the first full pass: sign-off's die 8.78 mm2, core 5.01 mm2 and utilization 50.5%, and its DRC on the GDS with seal ring (density and pad exit rules open, see the run records)
    * - R10
      - IR drop checked only in ``func``, where the macros draw under 1 mW, while ``bist`` runs all seven every cycle
      - medium

@@ -52,3 +52,19 @@ Runs
      - 0
      - not run
      - 1,363,460
+   * - First pass
+     - GDS, sign-off
+     - -3.40
+     - -98.5
+     - -0.006 (fast, func); -0.109 (shift)
+     - 0
+     - 0 router; 87 antenna nets; 10 of 13 DRC rule groups
+     - 1,476,054
+   * - First pass, ECO round 1
+     - routed ECO, partial sign-off
+     - -0.549
+     - -3.08
+     - met (func); -0.150 (shift)
+     - 0
+     - 0 router; 99 antenna nets; DRC not run
+     - 1,477,513

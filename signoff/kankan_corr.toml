@@ -78,6 +78,13 @@ reason = "SPI frame reset: asserted by rst_n or spi_cs_n high, released by the f
 
 [[crossing]]
 scheme = "static"
+from = ["core.spi.spi_request_data[*]_reg"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "scan_out[2] follows the last flip-flop of its chain, an SPI request register, and nobody samples it outside shift"
+
+[[crossing]]
+scheme = "static"
 from = ["spi_mosi", "fe_i", "fe_q"]
 modes = ["shift"]
 reason = "the tester holds the functional inputs steady while the chains shift"

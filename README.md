@@ -9,46 +9,60 @@ checksum found wrong. Seven 512x64 SRAMs hold the sample buffers, the channel
 states and the dump records, with SEC-DED on the last two, memory BIST and
 three scan chains. The chip sits in a 48-pad ring.
 
-![Placement 05](runs/placement_05.png)
+![First pass, routed](runs/layout_first_pass.png)
 
-The design is **not signed off**. It has been taken through placement. Clock
-tree, routing, GDS and the full sign-off run are the next work.
+The design is **not signed off**. It has been taken through a first full pass
+to a GDS with seal ring, bond pads and metal fill, and the whole sign-off run
+has been made on it (runs/08_first_full_pass.rst). The misses stand in
+signoff/pending with their figures. One ECO round on the routed database has
+followed, with a partial sign-off run on its result.
+
+RTL freeze: the RTL is frozen at commit b4cb455, the last commit that changed
+rtl/. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 ## Targets and results
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| `clk` setup, slow corner | 120 MHz, WNS at least 0 | +0.008 ns after placement, ideal clocks (placement goal -0.42 ns met) | runs/07_timing_driven_placement.rst |
-| hold, fast corner | at least 0 | -0.285 ns after placement, ideal clocks, not yet repaired | runs/07 |
-| block time | at most 116,000 cycles | 98,834 cycles, worst block of the workload run (six passes, every channel initialized in block 0) | `signoff run --only bench`, commit b4cb455 |
-| memory BIST | under 30,000 cycles | 10,251 cycles | same |
-| coverage | 90% of lines and branches | passes | `signoff run --only coverage`, commit b4cb455 |
-| mutants | 85% of 30, 70% of 20 in control | 25 of 30, 14 of 20 (open, in signoff/pending) | runs/05_function_checks.rst |
-| cells | about 31,000 | 68,263 without buffers at six lanes (before the checker was pipelined) | runs/synth_lanes.rst, runs/03 |
-| utilization | 52% | 49.1% of the core less the reserved corner (48.2% of the whole core), die 2,963.52 um, core 2,237.76 um | runs/07 |
-| scan chains | three, within 10% | 3,528, 3,528 and 3,529 flip-flops | runs/06, unchanged in runs/07 |
-| global route overflow | none | 0 at the placement estimate | runs/07 |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run (no GDS yet) | |
-| port budgets, slew, crossings | the specification's limits | constraints written, not yet timed on a routed database | |
+| `clk` setup, slow corner | 120 MHz, WNS at least 0 | -0.549 ns, 7 endpoints (after one ECO round); -3.40 ns on the first routed pass | sign-off, runs/08 |
+| hold | at least 0 | met in `func` and `bist`; -0.150 ns in `shift` on the front-end toggle synchronizers | sign-off after the ECO round, runs/08 |
+| recovery | at least 0 | -1.318 ns on the `datapath_hold_n` reset net (7 endpoints) | same |
+| placed setup, slow | within 5% of the period | +0.008 ns, ideal clocks | runs/07 |
+| block time | at most 116,000 cycles | 98,834 cycles, worst block of the workload run (six passes, every channel initialized in block 0) | sign-off bench, runs/08 |
+| memory BIST | under 30,000 cycles | 10,251 cycles; passes in netlist simulation | sign-off bench and gatesim, runs/08 |
+| coverage | 90% of lines and branches | passes, in CI | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 | sign-off mutants, runs/05 |
+| cells | about 31,000 | 80,201 in the synthesized netlist at six lanes | sign-off size, runs/synth_lanes.rst |
+| utilization | 52% | 51.4% of the core less the reserved corner (50.5% of the whole core, sign-off's figure); cells 1.476 mm2, macros 1.051 mm2 | runs/08 |
+| die and core | from 52% | die 2,963.52 um, core 2,237.76 um (the 52% formula gives the same core at the routed cell area) | runs/08 |
+| scan chains | three, within 10% | 3,527, 3,528 and 3,528 flip-flops, shift simulation passes | `make scan-shift`, runs/07 |
+| global route overflow | none | 0 | runs/08 |
+| power, static IR drop | 3% per rail | 87.7 mW, 0.945% in `func`; `bist` in signoff/kankan_corr_bist.toml | sign-off, runs/08 |
+| DRC, LVS | clean | DRC: metal density and pad exit rules; LVS: the bond pad abstract | sign-off, runs/08 |
+| antennas | none | 99 nets | sign-off after the ECO round |
 
 The design is one flat level, so its flat timing is the sign-off timing itself.
 
 ## Closed and open
 
 Closed: the specification and interface (doc/), the reference model and
-generated cases (model/, tests/cases/), the full RTL at six lanes, the
-self-checking testbench with ten runs that pass on the RTL, the Murphi models of
-the channel-state protocol and the load pipeline, the flow through placement
-with scan, and the floorplan check.
+generated cases (model/, tests/cases/), the full RTL at six lanes (frozen),
+the self-checking testbench with ten runs that pass on the RTL and on both
+netlists, the Murphi models, the flow from synthesis to GDS with an ECO stage,
+the scan shift simulation, the four-state reset simulation and the layout
+checks.
 
-Open: hold repair, clock tree, routing, GDS with seal ring and fill,
-the full sign-off run in all three modes, IR drop in `func` and `bist`, the
-netlist BIST simulation, the scan shift simulation, and the mutant survivors.
-The testbench runs take 42 to 58 s together against the 40 s that sign-off prefers. The worst measured block
-has six passes. A block with a seventh pass and initialization on every channel
-is budgeted in the specification at about 115,059 cycles but has no figure of
-its own yet. The cell count is 2.2 times the plan even at six lanes.
+Open, each in signoff/pending: setup, recovery and shift hold after one ECO
+round; slew and capacitance misses (SRAM tie nets, the `scan_mode` net, long
+nets); clock-pin slew on four lane registers; 99 antenna nets; the pad nets on
+TopMetal2 and the bond pad abstract in LVS; metal density and pad exit rules
+in DRC; the run record of a whole passing run. The held capture multiplexer
+between each SRAM output and its register, and two repair buffers outside the
+60 um strips, are open in the floorplan check. The cell count is 2.6 times
+the plan. The worst measured block has six passes; a block with a seventh pass
+and initialization on every channel is budgeted in the specification at about
+115,059 cycles but has no figure of its own yet.
 
 ## Using the repository
 
@@ -56,9 +70,12 @@ The test command is
 
     make ci
 
-It runs the reference model's own tests, the sign-off command's lock, design
-and bench checks, the flow through placement, the floorplan and scan check, and
-the early sign-off run on the placed database. CI calls it through `.ci/run`.
+It runs the reference model's own tests, the sign-off command's lock, design,
+bench, coverage and mutants checks, the flow through placement, the floorplan
+and scan check, the early sign-off run on the placed database, the scan shift
+simulation and a short four-state reset simulation. CI calls it through
+`.ci/run`, with the function checks and the flow side by side (13 minutes on a
+clean clone).
 
 Other targets:
 
@@ -68,10 +85,18 @@ Other targets:
 | `make check-floorplan` | utilization, reserved corner, pin sides, macro orientation, layers and chains |
 | `make cases`, `make cases-check` | regenerate the model-driven test cases, or check the committed ones |
 | `make model` | the Murphi models (outside CI, needs the Debian package `rumur`) |
-| `make function` | `signoff run --only lock,design,bench` |
+| `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make cts`, `grt`, `route`, `eco`, `finish`, `gds`, `final` | back-end stages to 6_final.odb and 6_final.gds |
+| `make signoff` | every stage to GDS, the whole sign-off run and the own checks below (hours, outside CI) |
+| `make scan-shift`, `scan-shift-final` | shift patterns through every chain of the placed or final netlist (Icarus) |
+| `make xprop` | four-state reset simulation of the RTL: no output unknown after reset (Icarus) |
+| `make check-layout` | the floorplan and scan targets on a routed database and its GDS |
+| `make power-bist` | power and static drop in `bist` (signoff/kankan_corr_bist.toml) |
+| `make verify-faults`, `check-layout-faults` | plant a fault for each own check and see it fail |
+| `make bench-lanes` | elaborate the core at `LANES` 6 to 10 |
 
 Required tools, as installed on the build machine: `signoff` (the project's
-sign-off command), Yosys with `read_slang`, OpenROAD, Verilator, KLayout,
+sign-off command), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout,
 Python 3 with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, and OpenROAD-flow-scripts
 in `$FLOW_HOME` for the platform files.
 
