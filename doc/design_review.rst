@@ -65,7 +65,7 @@ the specification's Protocol model section.
      - IR drop checked only in ``func``, where the macros draw under 1 mW, while ``bist`` runs all seven every cycle
      - medium
      - IR analysed in ``bist`` as well with the BIST run's activity, Metal5 straps over the macros sized for it
-     - not run yet: a power and IR run in ``bist`` beside ``func``
+     - ``make power-bist`` over the BIST run's window (85.4 us): 116.9 mW with 50.4 mW in the macros, static drop 1.36% (16.3 mV), against 87.7 mW and 0.945% in ``func``, both within 3% (first full pass, after the ECO round)
    * - S1
      - A single upset in the one front-end word toggle makes the ``clk`` side write an extra word, so every later sample of every channel is 16 places late without a mismatch. The ``fe_clk`` reset synchronizer and the ring pointers were single too
      - high

@@ -124,6 +124,11 @@ synchronizers, whose flip-flops meet on one clock only in shift, and the
 stage repairs hold in ``func`` alone. The crossing left, ``scan_out[2]``
 after an SPI request register, is now listed.
 
+Power and static drop in ``bist`` (``make power-bist``, on the database after
+the ECO round) were measured over the BIST run's window of 85.4 us: 116.9 mW,
+50.4 mW of it in the seven macros, and a drop of 1.36% (16.3 mV), within the
+3% per rail.
+
 Next steps, by cause: a buffer tree for the reset nets ahead of placement
 repair, hold repair in ``shift`` too, the ECO repeated until its figures
 settle, one tie cell for each SRAM tie pin, decap cells only where diodes are

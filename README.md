@@ -38,7 +38,7 @@ test.
 | die and core | from 52% | die 2,963.52 um, core 2,237.76 um (the 52% formula gives the same core at the routed cell area) | runs/08 |
 | scan chains | three, within 10% | 3,527, 3,528 and 3,528 flip-flops, shift simulation passes | `make scan-shift`, runs/07 |
 | global route overflow | none | 0 | runs/08 |
-| power, static IR drop | 3% per rail | 87.7 mW, 0.945% in `func`; `bist` in signoff/kankan_corr_bist.toml | sign-off, runs/08 |
+| power, static IR drop | 3% per rail | 87.7 mW, 0.945% in `func`; 116.9 mW, 1.36% in `bist` (after the ECO round) | sign-off, `make power-bist`, runs/08 |
 | DRC, LVS | clean | DRC: metal density and pad exit rules; LVS: the bond pad abstract | sign-off, runs/08 |
 | antennas | none | 99 nets | sign-off after the ECO round |
 
