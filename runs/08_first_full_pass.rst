@@ -124,6 +124,13 @@ synchronizers, whose flip-flops meet on one clock only in shift, and the
 stage repairs hold in ``func`` alone. The crossing left, ``scan_out[2]``
 after an SPI request register, is now listed.
 
+The project's own checks on the final database: the scan shift simulation
+passes on its netlist (``make scan-shift-final``), and ``make check-layout``
+gives 39 passed and 12 open on it with its GDS. The open items are the
+capture multiplexer behind each SRAM output, hold and slew buffers outside
+the 60 um strips (152 at ``sbuf2``, up to 92.2 um), and the seal ring's
+EdgeSeal boundary over the reserved corner in the GDS.
+
 Power and static drop in ``bist`` (``make power-bist``, on the database after
 the ECO round) were measured over the BIST run's window of 85.4 us: 116.9 mW,
 50.4 mW of it in the seven macros, and a drop of 1.36% (16.3 mV), within the
