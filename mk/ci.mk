@@ -4,6 +4,8 @@ SIGNOFF_CONFIG := signoff/kankan_corr.toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 12
 CI_XPROP_RUN_NS ?= 150000
+# Set to --record on a release run to renew runs/signoff.csv (CI can't record)
+SIGNOFF_RECORD ?=
 
 .PHONY: ci ci-flow function early model-check signoff
 
@@ -33,7 +35,7 @@ ci: model-check function ci-flow
 # as a pass here, as the command's exit status says.
 signoff: final
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
 	$(MAKE) scan-shift-final || failed="$$failed scan-shift-final"; \
 	$(MAKE) xprop || failed="$$failed xprop"; \
 	$(MAKE) check-layout LAYOUT_ODB=$(FLOW_DIR)/6_final.odb LAYOUT_GDS=$(FLOW_DIR)/6_final.gds || failed="$$failed check-layout"; \
