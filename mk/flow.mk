@@ -15,7 +15,8 @@ export FLOW_RTL_FILES = $(RTL_FILES)
 export QT_QPA_PLATFORM = offscreen
 
 SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl
-FLOORPLAN_INPUTS = $(FLOW_DIR)/synth.stamp flow/floorplan.tcl flow/scan.tcl flow/platform.tcl
+BONDPAD_INPUTS = flow/bondpad_lef.py
+FLOORPLAN_INPUTS = $(FLOW_DIR)/synth.stamp $(FLOW_DIR)/bondpad.stamp flow/floorplan.tcl flow/scan.tcl flow/platform.tcl
 PDN_INPUTS = $(FLOW_DIR)/floorplan.stamp flow/pdn.tcl flow/platform.tcl
 PLACE_INPUTS = $(FLOW_DIR)/pdn.stamp flow/place.tcl flow/scan.tcl flow/platform.tcl \
 	$(wildcard flow/constraints/*.sdc)
@@ -40,12 +41,15 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check-floorplan
+.PHONY: synth bondpad floorplan pdn place check-floorplan
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),$(FLOW_DIR)/1_synth.v,yosys -c flow/synth.tcl)
 
-floorplan: synth
+bondpad:
+	$(call run_stage,bondpad,$(BONDPAD_INPUTS),$(FLOW_DIR)/lef/bondpad_70x70.lef,$(PYTHON_EXE) flow/bondpad_lef.py)
+
+floorplan: synth bondpad
 	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_DIR)/2_floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
 
 pdn: floorplan
