@@ -9,7 +9,7 @@ set reports $::env(FLOW_REPORTS)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/sg13g2_io.lef
-read_lef $platform/lef/bondpad_70x70.lef
+read_lef $out/lef/bondpad_70x70.lef
 read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_verilog $out/1_synth.v
 link_design kankan_corr
@@ -164,13 +164,16 @@ global_connect
 connect_by_abutment
 
 # Put a bond pad on each pad cell
+# The bond pad's neck lies over the pad cell's 3 um pin strip, so the two
+# pins overlap and the router adds no wire between them.
 set pad_cells {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
     lappend pad_cells [$inst getName]
   }
 }
-place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $pad_cells
+set bond_height [expr {[[[ord::get_db] findMaster bondpad_70x70] getHeight] / double($dbu)}]
+place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {3.0 - $bond_height}]] $pad_cells
 remove_io_rows
 
 # Place the macros in two columns in the south half
