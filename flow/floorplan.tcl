@@ -165,7 +165,7 @@ connect_by_abutment
 
 # Put a bond pad on each pad cell
 # The bond pad's neck lies over the pad cell's 3 um pin strip, so the two
-# pins overlap and the router adds no wire between them.
+# pins overlap and join without a wire.
 set pad_cells {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
