@@ -1,11 +1,13 @@
 # Clock tree of kankan_corr
 
 source flow/platform.tcl
+source flow/fences.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
 read_db $out/4_place.odb
 source $platform/setRC.tcl
 set_dont_use $dont_use
+set ::sta_recovery_removal_checks_enabled 1
 read_sdc flow/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -23,8 +25,55 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -macro_clustering_size 4 -distance_between_buffers 200 -balance_levels -repair_clock_nets \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -apply_ndr none
 
+# Give a leaf buffer to each register on a trunk net
+# The builder hung a few lane registers straight on a trunk buffer 800 um
+# away, whose wire then gave their clock pins 200 ps of slew.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set leaves 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] || [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+      incr buffers
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {$buffers == 0} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) < 100.0 * $dbu} {
+      continue
+    }
+    set leaf [odb::dbInst_create $block $leaf_master "clkbuf_trunk_leaf_$leaves"]
+    set branch [odb::dbNet_create $block "clknet_trunk_leaf_$leaves"]
+    $branch setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $branch
+    [$leaf findITerm X] connect $branch
+    [$leaf findITerm A] connect $net
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    incr leaves
+  }
+}
+puts "cts: $leaves registers on trunk nets got a leaf buffer"
+
 # Legalize the clock buffers
 estimate_parasitics -placement
+join_fences
 detailed_placement
 write_db $out/5_cts_tree.odb
 
@@ -46,6 +95,7 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Legalize and connect the new cells
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

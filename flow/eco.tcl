@@ -1,13 +1,21 @@
 # Timing and electrical ECO of kankan_corr on the routed database
+# One round reads ECO_INPUT, repairs in the mode ECO_MODE and writes
+# ECO_OUTPUT. The stage runs a func round, a shift round for the hold of
+# the test clock's crossings, and a second func round.
 
 source flow/platform.tcl
+source flow/fences.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
-read_db $out/5_route.odb
+set mode $::env(ECO_MODE)
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_db $out/$input.odb
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set ::sta_recovery_removal_checks_enabled 1
 
 # Read extracted parasitics of the routed wires
 # The estimates of the earlier stages read the long nets between the engine
@@ -21,13 +29,16 @@ proc read_extracted {name} {
     read_spef -corner $corner $out/${name}_$corner.spef
   }
 }
-read_extracted 5_route
+read_extracted $input
 
-read_sdc flow/constraints/func.sdc
+set ::clock_tree_built 1
+read_sdc flow/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+}
 foreach corner {slow fast} {
-  puts [format "eco: before, %s setup WNS %.3f ns TNS %.1f ns, hold WNS %.3f ns" $corner \
+  puts [format "eco: %s before, %s setup WNS %.3f ns TNS %.1f ns, hold WNS %.3f ns" $mode $corner \
     [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
     [sta::worst_slack -min -corner $corner]]
 }
@@ -42,11 +53,33 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # Repair slew, capacitance, setup and hold on the extracted wires
+# The shift round repairs hold alone. There the fe_clk and spi_sck
+# branches carry the scan clock, and their crossings into clk are timed.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.2 -repair_tns 100
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_mode]
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100
+}
 repair_timing -hold -hold_margin 0.05
+
+# Legalize the new and resized cells only
+# Unchanged cells are locked, so that their wires stay as routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+join_fences
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Unroute every net of a new, resized or moved cell
 # The router then routes these nets afresh and keeps every other wire.
@@ -77,41 +110,101 @@ dict for {name net} $nets {
 }
 puts "eco: $touched cells changed, [dict size $nets] nets unrouted"
 
+# Route the changed nets globally
+global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
+
 # Refill the free sites with decap cells ahead of routing
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # Route the changed nets
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $reports/${output}_drc.rpt -drc_report_iter_step 5 -verbose 1
 global_connect
 
 # Count what the router left
 set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set handle [open $reports/eco_drc.rpt]
+if {[file exists $reports/${output}_drc.rpt]} {
+  set handle [open $reports/${output}_drc.rpt]
   set violations [regexp -all {violation type:} [read $handle]]
   close $handle
 }
-set antennas [check_antennas -report_file $reports/eco_antennas.txt]
-write_db $out/5_eco.odb
+set antennas [check_antennas -report_file $reports/${output}_antennas.txt]
+
+# Repair the antennas that the router left
+# Decap cells hold every free site by now, so those within 10 um of each
+# gate on a net over the ratio are removed to make room for its diode. The
+# sites that the diodes leave free get plain filler at finishing.
+set diodes_before [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
+if {$antennas > 0 && $::env(ECO_ANTENNAS)} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set bucket [expr {round(10.0 * $dbu)}]
+  set decaps [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      dict lappend decaps "$y,[expr {$x / $bucket}]" $inst
+    }
+  }
+  set handle [open $reports/${output}_antennas.txt]
+  set nets [regexp -all -inline -line {^Net: (\S+)} [read $handle]]
+  close $handle
+  set removed 0
+  foreach {line name} $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: antenna report names an unknown net $name"
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set column [expr {$x / $bucket}]
+      foreach key [list "$y,[expr {$column - 1}]" "$y,$column" "$y,[expr {$column + 1}]"] {
+        if {![dict exists $decaps $key]} {
+          continue
+        }
+        foreach decap [dict get $decaps $key] {
+          odb::dbInst_destroy $decap
+          incr removed
+        }
+        dict unset decaps $key
+      }
+    }
+  }
+  puts "eco: removed $removed decap cells beside [expr {[llength $nets] / 2}] nets over the antenna ratio"
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $reports/${output}_antenna_drc.rpt -drc_report_iter_step 5 -verbose 1
+  global_connect
+  if {[file exists $reports/${output}_antenna_drc.rpt]} {
+    set handle [open $reports/${output}_antenna_drc.rpt]
+    set violations [regexp -all {violation type:} [read $handle]]
+    close $handle
+  }
+  set antennas [check_antennas -report_file $reports/${output}_antennas.txt]
+}
+set diodes [expr {[llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]] - $diodes_before}]
+write_db $out/$output.odb
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
 
 # Report timing on a fresh extraction
-read_extracted 5_eco
-set handle [open $reports/eco_summary.txt w]
+read_extracted $output
+set handle [open $reports/${output}_summary.txt w]
+puts $handle "mode $mode"
 puts $handle "cells_changed $touched"
 puts $handle "nets_rerouted [dict size $nets]"
 puts $handle "router_violations $violations"
 puts $handle "antenna_violations $antennas"
+puts $handle "diodes_added_after_routing $diodes"
 foreach corner {slow fast} {
   puts $handle [format "setup_wns_%s_ns %.3f" $corner [sta::worst_slack -max -corner $corner]]
   puts $handle [format "setup_tns_%s_ns %.3f" $corner [sta::total_negative_slack -max -corner $corner]]
   puts $handle [format "hold_wns_%s_ns %.3f" $corner [sta::worst_slack -min -corner $corner]]
 }
 close $handle
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_drv.txt
-puts [exec cat $reports/eco_summary.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${output}_drv.txt
+puts [exec cat $reports/${output}_summary.txt]

@@ -7,6 +7,7 @@ read_db $out/5_cts.odb
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set ::clock_tree_built 1
+set ::sta_recovery_removal_checks_enabled 1
 read_sdc flow/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
@@ -84,7 +85,7 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $reports
 
 # Repair antennas
 estimate_parasitics -global_routing
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 
 # Fill the free sites with decap cells ahead of detailed routing
 # The kit's Activ and poly fill does not finish on a die this size, and the

@@ -2,11 +2,14 @@
 
 source flow/platform.tcl
 source flow/scan.tcl
+source flow/fences.tcl
+source flow/buffer_tree.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
 read_db $out/3_pdn.odb
 source $platform/setRC.tcl
 set_dont_use $dont_use
+set ::sta_recovery_removal_checks_enabled 1
 read_sdc flow/constraints/func.sdc
 set block [ord::get_db_block]
 
@@ -45,9 +48,21 @@ foreach box $corner_blockages {
 # crossings are bounded already.
 stitch_scan_chains 3 {*fe*.select * *spi*.select} $reports/scan_chains.txt
 
+# Give each tied pin a tie cell of its own
+# One tie cell served the 130 tied pins of each SRAM (2.1 ns of slew).
+repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
+
+# Build the reset trees
+build_reset_trees 8 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
 # Repair slew, capacitance and fanout
+# The scan_mode net is freed for repair alone. Its 225 loads are the reset
+# bypass gates, which case analysis otherwise hides from repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 
 # Repair setup at the slow corner
 # Repair design leaves strings of small buffers on long nets, which alone
@@ -55,6 +70,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 20 -max_utilization 70
 
 # Legalize and connect the new cells' supplies
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

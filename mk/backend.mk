@@ -6,10 +6,10 @@
 PYTHON_EXE ?= python3
 SDC_FILES = $(wildcard flow/constraints/*.sdc)
 
-CTS_INPUTS = $(FLOW_DIR)/place.stamp flow/cts.tcl flow/platform.tcl scripts/report_clock_tree.tcl $(SDC_FILES)
-GRT_INPUTS = $(FLOW_DIR)/cts.stamp flow/grt.tcl flow/platform.tcl $(SDC_FILES)
+CTS_INPUTS = $(FLOW_DIR)/place.stamp flow/cts.tcl flow/platform.tcl flow/fences.tcl scripts/report_clock_tree.tcl $(SDC_FILES)
+GRT_INPUTS = $(FLOW_DIR)/cts.stamp flow/grt.tcl flow/platform.tcl flow/fences.tcl $(SDC_FILES)
 ROUTE_INPUTS = $(FLOW_DIR)/grt.stamp flow/route.tcl flow/platform.tcl
-ECO_INPUTS = $(FLOW_DIR)/route.stamp flow/eco.tcl flow/extract.tcl flow/platform.tcl $(SDC_FILES)
+ECO_INPUTS = $(FLOW_DIR)/route.stamp flow/eco.tcl flow/extract.tcl flow/platform.tcl flow/fences.tcl $(SDC_FILES)
 FINISH_INPUTS = $(FLOW_DIR)/eco.stamp flow/finish.tcl flow/platform.tcl $(SDC_FILES)
 GDS_INPUTS = $(FLOW_DIR)/finish.stamp flow/gds.py
 
@@ -24,8 +24,10 @@ grt: cts
 route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_DIR)/5_route.odb,$(OPENROAD) flow/route.tcl)
 
+# Repair in func, then hold in shift, then func again with antenna repair
+ECO_ROUND = ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_ANTENNAS=$(4) $(OPENROAD) flow/eco.tcl
 eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),$(FLOW_DIR)/5_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,$(ECO_INPUTS),$(FLOW_DIR)/5_eco.odb,$(call ECO_ROUND,func,5_route,5_eco_1,0) && $(call ECO_ROUND,shift,5_eco_1,5_eco_2,0) && $(call ECO_ROUND,func,5_eco_2,5_eco,1))
 
 finish: eco
 	$(call run_stage,finish,$(FINISH_INPUTS),$(FLOW_DIR)/6_final.odb,$(OPENROAD) flow/finish.tcl)

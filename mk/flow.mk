@@ -18,7 +18,7 @@ SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl
 BONDPAD_INPUTS = flow/bondpad_lef.py
 FLOORPLAN_INPUTS = $(FLOW_DIR)/synth.stamp $(FLOW_DIR)/bondpad.stamp flow/floorplan.tcl flow/scan.tcl flow/platform.tcl
 PDN_INPUTS = $(FLOW_DIR)/floorplan.stamp flow/pdn.tcl flow/platform.tcl
-PLACE_INPUTS = $(FLOW_DIR)/pdn.stamp flow/place.tcl flow/scan.tcl flow/platform.tcl \
+PLACE_INPUTS = $(FLOW_DIR)/pdn.stamp flow/place.tcl flow/scan.tcl flow/platform.tcl flow/fences.tcl flow/buffer_tree.tcl \
 	$(wildcard flow/constraints/*.sdc)
 
 # Run a stage when the hash of its inputs and command differs from its stamp

@@ -1,0 +1,87 @@
+# Memory wrapper fences
+
+# Add the new cells on a macro's pin paths to its wrapper's group
+# Repair, tie and hold cells join no group when they are made, so the
+# legalizer may leave them far from the macro whose pins they serve. A free
+# cell near the fence joins when it shares a net with the macro, and a
+# buffer when it shares one with a cell that joined so. Locked cells stay.
+proc join_fences {{reach 60.0}} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {round($reach * $dbu)}]
+  set fences {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    regexp {^(.*)_cells$} [$group getName] -> wrapper
+    lappend fences [list $group $wrapper [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set joined 0
+  set found 1
+  set pass 0
+  set anchors [dict create]
+  while {$found && $pass < 4} {
+    set found 0
+    set added {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$inst getGroup] ne "NULL" || ![$master isCore] || [$master isFiller]
+          || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      if {$pass > 0 && ![string match sg13g2_buf_* [$master getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      foreach fence $fences {
+        lassign $fence group wrapper x1 y1 x2 y2
+        if {$x < $x1 - $reach || $x > $x2 + $reach || $y < $y1 - $reach || $y > $y2 + $reach} {
+          continue
+        }
+        if {[fence_neighbour $inst $wrapper $anchors]} {
+          $group addInst $inst
+          lappend added $inst
+          incr joined
+          incr found
+          break
+        }
+      }
+    }
+    foreach inst $added {
+      dict set anchors $inst 1
+    }
+    incr pass
+  }
+  puts "fences: $joined new cells joined a wrapper's group"
+}
+
+# Tell whether a cell shares a signal net with the macro or with a cell
+# that joined before
+proc fence_neighbour {inst wrapper anchors} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] > 64} {
+      continue
+    }
+    foreach other $pins {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} {
+        continue
+      }
+      if {[dict exists $anchors $neighbour]} {
+        return 1
+      }
+      if {[[$neighbour getMaster] isBlock] && [regexp "(^|\[./\])${wrapper}\[./\]macro\$" [$neighbour getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
