@@ -134,11 +134,19 @@ def main():
     run_kit_script("sealring.py", [("width", die.width() / 1000), ("height", die.height() / 1000),
                                    ("input", merged_gds), ("output", sealed_gds)])
 
-    # Fill the metals inside the seal ring
+    # Fill Metal1 to Metal5 in tiles
+    # The kit's metal fill leaves Metal2 to Metal5 under the minimum density
+    # in the logic, where its 1 um squares on a fixed grid rarely fit between
+    # the wires.
+    metal_gds = os.path.join(WORK, "metal_fill.gds")
+    subprocess.run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "fill.py"),
+                    sealed_gds, metal_gds, "--keepout", os.path.join(OUT, "6_final.keepout")], check=True)
+
+    # Fill TopMetal1 and TopMetal2 with the kit's filler
     # The kit's Activ and poly fill does not end in reasonable time on a die
     # this size, so it is left out here.
     filled_gds = os.path.join(WORK, "filled.gds")
-    run_kit_script("filler.py", [("output_file", filled_gds), ("no_activ", None)], [sealed_gds])
+    run_kit_script("filler.py", [("output_file", filled_gds), ("no_activ", None), ("no_metal", None)], [metal_gds])
 
     final_gds = os.path.join(OUT, "6_final.gds")
     clear_markers(filled_gds, final_gds)
