@@ -46,8 +46,8 @@ def stream(bondpad_gds, merged_gds, keepout):
     lefdef.map_file = os.path.join(KIT_KLAYOUT, "tech", "sg13g2.map")
     lefdef.read_lef_with_def = False
     lefdef.lef_files = [os.path.join(PLATFORM, "lef", name) for name in (
-        "sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef",
-        "RM_IHPSG13_1P_512x64_c2_bm_bist.lef")]
+        "sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef")]
+    lefdef.lef_files += [os.path.join(OUT, "lef", "bondpad_70x70.lef")]
     lefdef.dbu = 0.001
     lefdef.produce_cell_outlines = False
     lefdef.produce_placement_blockages = False
@@ -72,15 +72,10 @@ def stream(bondpad_gds, merged_gds, keepout):
         print("gds: reading", path, flush=True)
         layout.read(path)
 
-    # Centre the kit's bond pad on the abstract's 70 um square
-    # The abstract's origin is its lower left corner, the kit's pad is
-    # drawn around its own origin.
+    # Fill the bond pad with the layout that its abstract was made from
     pads = db.Layout()
     pads.read(bondpad_gds)
-    pad_top = pads.top_cell()
-    pad_copy = layout.create_cell("bondpad_70x70_kit")
-    pad_copy.copy_tree(pad_top)
-    layout.cell("bondpad_70x70").insert(db.CellInstArray(pad_copy.cell_index(), db.Trans(35000, 35000)))
+    layout.cell("bondpad_70x70").copy_tree(pads.cell("bondpad_70x70"))
 
     # Mark the reserved corner so that the kit's fill leaves it empty
     for layer, datatype in NO_FILL:
@@ -121,9 +116,8 @@ def main():
     os.makedirs(WORK, exist_ok=True)
     keepout = read_keepout()
 
-    # Make the bond pad with the kit's generator
-    bondpad_gds = os.path.join(WORK, "bondpad_kit.gds")
-    run_kit_script("bondpad.py", [("diameter", "70.0"), ("shape", "square"), ("output", bondpad_gds)])
+    # Take the bond pad that the floorplan's abstract was made from
+    bondpad_gds = os.path.join(OUT, "lef", "bondpad_70x70.gds")
 
     merged_gds = os.path.join(WORK, "merged.gds")
     die = stream(bondpad_gds, merged_gds, keepout)
