@@ -606,7 +606,7 @@ cells (fill, decap and tap cells aside) and macros, over the core less the
      - cells and macros over the whole core
      - 48.9% at placement, against 49.9% over the core less the corner
    * - ring stack a side
-     - 180 um I/O cell + 70 um bond pad + 70 um seal-ring offset, plus the core ring and spacing
+     - 180 um I/O cell + 70 um bond pad with a 5 um neck to the cell + 65 um to the die edge, plus the core ring and spacing
      - 362.88 um
    * - die side
      - 2,177.28 + 2 x 362.88
