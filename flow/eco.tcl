@@ -147,10 +147,10 @@ if {$antennas > 0 && $::env(ECO_ANTENNAS)} {
     }
   }
   set handle [open $reports/${output}_antennas.txt]
-  set nets [regexp -all -inline -line {^Net: (\S+)} [read $handle]]
+  set antenna_nets [regexp -all -inline -line {^Net: (\S+)} [read $handle]]
   close $handle
   set removed 0
-  foreach {line name} $nets {
+  foreach {line name} $antenna_nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "eco: antenna report names an unknown net $name"
@@ -173,7 +173,7 @@ if {$antennas > 0 && $::env(ECO_ANTENNAS)} {
       }
     }
   }
-  puts "eco: removed $removed decap cells beside [expr {[llength $nets] / 2}] nets over the antenna ratio"
+  puts "eco: removed $removed decap cells beside [expr {[llength $antenna_nets] / 2}] nets over the antenna ratio"
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   global_connect
   detailed_route -output_drc $reports/${output}_antenna_drc.rpt -drc_report_iter_step 5 -verbose 1
