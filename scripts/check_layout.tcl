@@ -235,8 +235,9 @@ if {$layout_stage eq "route"} {
 }
 
 # Check the corner of the GDS
-# Only TopMetal2 (layer 134) and the boundary markers (layer 189) may be
-# drawn there. KLayout lists every layer with shapes over the corner.
+# Only TopMetal2 (layer 134) and the boundary markers may be drawn there:
+# the cell boundary (layer 189) and the seal ring's EdgeSeal boundary
+# (39/4), which the kit's seal ring cell draws over the whole die. KLayout lists every layer with shapes over the corner.
 set gds_program {
 import sys
 import klayout.db as kdb
@@ -266,7 +267,7 @@ if {$layout_gds eq ""} {
 } else {
   set drawn {}
   foreach {- layer count} [regexp -all -inline -line {^layer (\S+) (\d+)$} $listing] {
-    if {![regexp {^(134|189)/} $layer] && ![string match */OUTLINE $layer]} {
+    if {![regexp {^(134|189)/|^39/4$} $layer] && ![string match */OUTLINE $layer]} {
       lappend drawn "$layer $count"
     }
   }
