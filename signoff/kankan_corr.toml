@@ -60,6 +60,13 @@ from = ["core.fe_word[*]_reg"]
 reason = "the front-end word is held for 16 fe_clk cycles and captured into the fill macro's write data on the voted, synchronized toggle"
 
 [[crossing]]
+scheme = "static"
+from = ["core.spi.spi_request_data[*]_reg"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "scan_out[2] follows the last flip-flop of its chain, an SPI request register, and nobody samples it outside shift"
+
+[[crossing]]
 scheme = "qualified"
 from = ["core.spi.spi_request_write_reg", "core.spi.spi_request_first_reg", "core.spi.spi_request_data[*]_reg",
         "core.spi.spi_request_address[*]_reg"]
@@ -75,13 +82,6 @@ scheme = "other"
 from = ["core.spi.armed_reg", "rst_n"]
 modes = ["func", "bist"]
 reason = "SPI frame reset: asserted by rst_n or spi_cs_n high, released by the fall of spi_cs_n while spi_sck is low, and timed as recovery against spi_sck; the armed flag in clk is set 50 ns after spi_cs_n has been high and is static during a frame"
-
-[[crossing]]
-scheme = "static"
-from = ["core.spi.spi_request_data[*]_reg"]
-to = ["scan_out"]
-modes = ["func", "bist"]
-reason = "scan_out[2] follows the last flip-flop of its chain, an SPI request register, and nobody samples it outside shift"
 
 [[crossing]]
 scheme = "static"
