@@ -77,14 +77,17 @@ def fill_layer(layout, top, layer, blockage, inside, dense, sparse, threads):
     # Cut the free area into grid cells and keep pieces of full width
     # Opening a piece squares off the corners that face a 45 degree wire (in
     # the pad ring's corner cells), so it is clipped to the cut again. Pieces
-    # that still break width or spacing are dropped.
+    # with such a slanted edge are dropped, because its corners fall off the
+    # 5 nm grid, and so are pieces that still break width or spacing. The
+    # free area is snapped to that grid too, since some I/O cell metal is off
+    # it, and keeps 5 nm more than the rule from the metal to allow for that.
     processor.queue("""
         var window = _tile.sized(half_open * 2);
         var metal = (drawn + pin).merged;
-        var free = (inside & window) - metal.sized(to_metal) - blockage;
+        var free = ((inside & window) - metal.sized(to_metal + 5) - blockage).snapped(5, 5);
         var open = free.sized(-half_open).sized(half_open);
         var cut = ((free - open.sized(to_metal)) & dense) + (open & sparse);
-        var pieces = cut.sized(-half_width).sized(half_width) & cut;
+        var pieces = (cut.sized(-half_width).sized(half_width) & cut).rectilinear;
         pieces = pieces - pieces.interacting(pieces.width_check(half_width * 2).polygons(1));
         pieces = pieces - pieces.interacting(pieces.space_check(to_metal).polygons(1));
         _output(fill, pieces & _tile);
