@@ -1,6 +1,7 @@
 # Global routing of kankan_corr
 
 source flow/platform.tcl
+source flow/fences.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
 read_db $out/5_cts.odb
@@ -82,6 +83,19 @@ global_connect
 # The router fails the stage where congestion remains after its own
 # iterations, so that detailed routing starts from a clean guide.
 global_route -congestion_iterations 30 -verbose -congestion_report_file $reports/grt_congestion.rpt
+
+# Repair on the global routes
+# Nets between the engine and a wrapper's strip run around the macro in
+# between, which the placement estimate misses. Repair on the routed
+# database can resize but not rebuffer them, so buffering happens here.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+join_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 
 # Repair antennas
 estimate_parasitics -global_routing
