@@ -27,7 +27,8 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
 
 # Give a leaf buffer to each register on a trunk net
 # The builder hung a few lane registers straight on a trunk buffer 800 um
-# away, whose wire then gave their clock pins 200 ps of slew.
+# away, whose wire then gave their clock pins 200 ps of slew. The SRAM
+# clock pins stay where the builder put them, early and on one net.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 set leaves 0
@@ -42,9 +43,10 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] || [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
       incr buffers
-    } else {
+    } elseif {![$master isBlock]} {
       lappend registers $iterm
     }
   }

@@ -1,10 +1,11 @@
 # Memory wrapper fences
 
-# Add the new cells on a macro's pin paths to its wrapper's group
+# Add the new cells of a wrapper and of its macro's pin paths to its group
 # Repair, tie and hold cells join no group when they are made, so the
 # legalizer may leave them far from the macro whose pins they serve. A free
-# cell near the fence joins when it shares a net with the macro, and a
-# buffer when it shares one with a cell that joined so. Locked cells stay.
+# cell joins when repair named it inside the wrapper, or when it lies near
+# the fence and shares a net with the macro, and a buffer when it shares
+# one with a cell that joined so. Locked cells stay.
 proc join_fences {{reach 60.0}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -38,6 +39,13 @@ proc join_fences {{reach 60.0}} {
       lassign [$inst getLocation] x y
       foreach fence $fences {
         lassign $fence group wrapper x1 y1 x2 y2
+        if {$pass == 0 && [regexp "(^|\[./\])${wrapper}\[./\]" [$inst getName]]} {
+          $group addInst $inst
+          lappend added $inst
+          incr joined
+          incr found
+          break
+        }
         if {$x < $x1 - $reach || $x > $x2 + $reach || $y < $y1 - $reach || $y > $y2 + $reach} {
           continue
         }

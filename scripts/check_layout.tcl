@@ -267,7 +267,7 @@ if {$layout_gds eq ""} {
 } else {
   set drawn {}
   foreach {- layer count} [regexp -all -inline -line {^layer (\S+) (\d+)$} $listing] {
-    if {![regexp {^(134|189)/|^39/4$} $layer] && ![string match */OUTLINE $layer]} {
+    if {![regexp {^(134|189)/|^39/4/} $layer] && ![string match */OUTLINE $layer]} {
       lappend drawn "$layer $count"
     }
   }
