@@ -7,7 +7,10 @@ import sys
 
 import klayout.db as db
 
-OUT = os.environ["FLOW_OUT"]
+# KLayout reads a relative LEF path from the DEF's folder, and a macro it
+# cannot find is placed without its size, so flipped cells land off their
+# sites. Every path here is therefore absolute.
+OUT = os.path.abspath(os.environ["FLOW_OUT"])
 PLATFORM = os.environ["PLATFORM_DIR"]
 KIT = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 KIT_KLAYOUT = os.path.join(KIT, "libs.tech", "klayout")
