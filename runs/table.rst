@@ -68,3 +68,27 @@ Runs
      - 0
      - 0 router; 99 antenna nets; DRC not run
      - 1,477,513
+   * - Release run (clean checkout, c2b5f46)
+     - GDS, sign-off
+     - -3.045
+     - -243.8
+     - -0.021 (fast, func); -0.145 (shift)
+     - 0
+     - 0 router; 114 antenna nets; 10 of 13 DRC rule groups
+     - 1,471,493
+   * - Second pass
+     - GDS, sign-off
+     - -3.074
+     - -249.3
+     - met in all modes
+     - 0
+     - 0 router; 12 antenna nets; DRC see runs/10
+     - 1,492,573
+   * - Global route with repair (scratch, from the second pass's tree)
+     - global route
+     - +0.149 (estimate)
+     - 0
+     - +0.002 (fast, estimate)
+     - 0
+     - not run
+     - not measured
