@@ -58,7 +58,8 @@ set corner_size 300.0
 # The core is the square that holds the cells, grown, and the macros at the
 # target utilization, plus the reserved corner. Its side is a whole number
 # of 30.24 um steps, which fit both the 0.48 um site and the 3.78 um row.
-# Each side of the ring holds a 70 um seal-ring offset, a 70 um bond pad,
+# Each side of the ring holds 140 um for the seal ring and the bond pad
+# (65 um to the die edge, the 70 um pad and its neck's 5 um over the gap),
 # the 180 um I/O cell and 42.88 um for the core ring and the pad pins'
 # escape, so the core starts at 362.88 um.
 set step 30.24
