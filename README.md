@@ -9,13 +9,18 @@ checksum found wrong. Seven 512x64 SRAMs hold the sample buffers, the channel
 states and the dump records, with SEC-DED on the last two, memory BIST and
 three scan chains. The chip sits in a 48-pad ring.
 
-![First pass, routed](runs/layout_first_pass.png)
+![Second pass, routed](runs/layout_second_pass.png)
 
-The design is **not signed off**. It has been taken through a first full pass
-to a GDS with seal ring, bond pads and metal fill, and the whole sign-off run
-has been made on it (runs/08_first_full_pass.rst). The misses stand in
-signoff/pending with their figures. One ECO round on the routed database has
-followed, with a partial sign-off run on its result.
+The design is **not signed off**. One `make signoff` from a clean checkout
+has taken it from the RTL to a GDS with seal ring, bond pads and metal fill,
+through the whole sign-off run in all three modes and the project's own
+checks (runs/09). A second pass with reset trees, a tie cell per tied pin,
+wrapper fences for repair cells, three ECO rounds with post-route antenna
+repair, new bond pads and an own metal fill followed, with a whole sign-off
+run on its GDS (runs/10). The misses stand in signoff/pending with their
+figures. Setup at the slow corner is the main one (-3.07 ns); its cause is
+found, and the fix (repair at global route) is in the flow but has been run
+only to global route.
 
 RTL freeze: the RTL is frozen at commit b4cb455, the last commit that changed
 rtl/. Later RTL changes need a reason from a report, a review or a failing
@@ -25,9 +30,9 @@ test.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| `clk` setup, slow corner | 120 MHz, WNS at least 0 | -0.549 ns, 7 endpoints (after one ECO round); -3.40 ns on the first routed pass | sign-off, runs/08 |
-| hold | at least 0 | met in `func` and `bist`; -0.150 ns in `shift` on the front-end toggle synchronizers | sign-off after the ECO round, runs/08 |
-| recovery | at least 0 | -1.318 ns on the `datapath_hold_n` reset net (7 endpoints) | same |
+| `clk` setup, slow corner | 120 MHz, WNS at least 0 | -3.074 ns, 132 endpoints (second pass); +0.149 ns on global-route estimates with repair at global route, not yet routed | sign-off, runs/10 |
+| hold | at least 0 | met in all three modes (second pass); the release run missed by 0.021 ns in `func` and 0.145 ns in `shift` | sign-off, runs/09 and runs/10 |
+| recovery | at least 0 | met on the datapath reset tree; -1.248 ns on the BIST reset net into the sbuf3 collar (26 endpoints) | sign-off, runs/10 |
 | placed setup, slow | within 5% of the period | +0.008 ns, ideal clocks | runs/07 |
 | block time | at most 116,000 cycles | 98,834 cycles, worst block of the workload run (six passes, every channel initialized in block 0) | sign-off bench, runs/08 |
 | memory BIST | under 30,000 cycles | 10,251 cycles; passes in netlist simulation | sign-off bench and gatesim, runs/08 |
@@ -38,9 +43,9 @@ test.
 | die and core | from 52% | die 2,963.52 um, core 2,237.76 um (the 52% formula gives the same core at the routed cell area) | runs/08 |
 | scan chains | three, within 10% | 3,527, 3,528 and 3,528 flip-flops, shift simulation passes | `make scan-shift`, runs/07 |
 | global route overflow | none | 0 | runs/08 |
-| power, static IR drop | 3% per rail | 87.7 mW, 0.945% in `func`; 116.9 mW, 1.36% in `bist` (after the ECO round) | sign-off, `make power-bist`, runs/08 |
-| DRC, LVS | clean | DRC: metal density and pad exit rules; LVS: the bond pad abstract | sign-off, runs/08 |
-| antennas | none | 99 nets | sign-off after the ECO round |
+| power, static IR drop | 3% per rail | 87.7 mW in `func` (release run), static drop 0.91% in `func` (second pass); 117.1 mW, 1.30% in `bist` (second pass) | sign-off, `make power-bist`, runs/10 |
+| DRC, LVS | clean | LVS passes (second pass); DRC: every finished deck part reported no marker, density and pad exit rules included, and the last maximal-rule part was unfinished at landing | sign-off, runs/10 |
+| antennas | none | 12 nets (second pass), 114 in the release run | sign-off, runs/09 and runs/10 |
 
 The design is one flat level, so its flat timing is the sign-off timing itself.
 
@@ -53,16 +58,19 @@ netlists, the Murphi models, the flow from synthesis to GDS with an ECO stage,
 the scan shift simulation, the four-state reset simulation and the layout
 checks.
 
-Open, each in signoff/pending: setup, recovery and shift hold after one ECO
-round; slew and capacitance misses (SRAM tie nets, the `scan_mode` net, long
-nets); clock-pin slew on four lane registers; 99 antenna nets; the pad nets on
-TopMetal2 and the bond pad abstract in LVS; metal density and pad exit rules
-in DRC; the run record of a whole passing run. The held capture multiplexer
-between each SRAM output and its register, and two repair buffers outside the
-60 um strips, are open in the floorplan check. The cell count is 2.6 times
-the plan. The worst measured block has six passes; a block with a seventh pass
-and initialization on every channel is budgeted in the specification at about
-115,059 cycles but has no figure of its own yet.
+Open, each in signoff/pending: setup at the slow corner and recovery on the
+BIST reset net; slew and capacitance misses on long nets around the SRAMs;
+12 antenna nets; the 26 signal ports, which are the bond pads on TopMetal2 (a 'tool:' row:
+sign-off's routing check counts these port pins as signal routing above
+Metal5, and the layout check's routing-layer item, which reads every signal
+and clock wire and finds none above Metal5, stands in for it);
+the last part of DRC, and the run record, since the second pass's
+sign-off run was stopped in DRC. In the layout check, the held capture multiplexer between each SRAM
+output and its register, hold buffers outside two wrapper strips, and the
+SRAM clock pins that the second pass split onto two nets. The cell count is
+2.6 times the plan. The worst measured block has six passes; a block with a
+seventh pass and initialization on every channel is budgeted in the
+specification at about 115,059 cycles but has no figure of its own yet.
 
 ## Using the repository
 
@@ -74,8 +82,8 @@ It runs the reference model's own tests, the sign-off command's lock, design,
 bench, coverage and mutants checks, the flow through placement, the floorplan
 and scan check, the early sign-off run on the placed database, the scan shift
 simulation and a short four-state reset simulation. CI calls it through
-`.ci/run`, with the function checks and the flow side by side (13 minutes on a
-clean clone).
+`.ci/run`, with the function checks and the flow side by side (17 minutes on a
+clean clone of commit 8b6e469).
 
 Other targets:
 
@@ -87,7 +95,7 @@ Other targets:
 | `make model` | the Murphi models (outside CI, needs the Debian package `rumur`) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make cts`, `grt`, `route`, `eco`, `finish`, `gds`, `final` | back-end stages to 6_final.odb and 6_final.gds |
-| `make signoff` | every stage to GDS, the whole sign-off run and the own checks below (hours, outside CI) |
+| `make signoff` | every stage to GDS, the whole sign-off run and the own checks below (184 minutes on eight threads in the release run, outside CI); `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
 | `make scan-shift`, `scan-shift-final` | shift patterns through every chain of the placed or final netlist (Icarus) |
 | `make xprop` | four-state reset simulation of the RTL: no output unknown after reset (Icarus) |
 | `make check-layout` | the floorplan and scan targets on a routed database and its GDS |
