@@ -74,6 +74,6 @@ Fixes since
 The crossings entry order was corrected in commit 9e84cf4, and crossings
 then passed 14 of 14 on the first-pass layout. The run wrote runs/signoff.csv in the
 clone only. Its figures describe the release layout, so the file was not
-taken into the repository, and the record stays open until a run of the
-current flow records its own. The other misses are
+taken into the repository, and the second pass recorded its own
+(runs/10). The other misses are
 what the second pass (runs/10) works on.

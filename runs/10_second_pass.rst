@@ -75,10 +75,8 @@ and the ECO have not been run on it yet.
 Sign-off
 --------
 
-Sign-off figures are from ``signoff run --record -j 9`` on this pass's GDS.
-The run was stopped after 100 minutes, with every check finished except the
-sixth part of DRC's maximal rule set, so it gave no verdict and wrote no
-run record.
+Sign-off figures are from ``signoff run --record -j 9`` on this pass's GDS
+(93 minutes, DRC the longest at 5,327 s). It wrote runs/signoff.csv.
 
 ===========  ======  =================================================================
 Check        Result  Figure
@@ -95,16 +93,18 @@ routing      open    the 26 signal ports on the bond pads' TopMetal2 (a 'tool:' 
 lvs          pass    the generated bond pad abstract matches its layout
 ir (func)    pass    0.86% on VDD, 0.91% on VSS
 ir (bist)    pass    117.1 mW, 1.30% (15.6 mV), from ``make power-bist``
-drc          not     density deck, main deck front-end and back-end tables (pad exit
-             judged  rules included), well tables and five of six maximal-rule parts:
-                     no marker; the sixth part unfinished
+drc          pass    no marker in any deck part, metal density, fill coverage and
+                     the pad exit rules included
 others       pass    design, size, structure, bench, coverage, equiv, rtl, mutants,
                      gatesim, placement, grid, parasitics, corners, constrained,
                      exceptions, sdc, macros, power
 ===========  ======  =================================================================
 
-Two checks failed on their pending rows alone: ``clocks`` and ``lvs`` passed,
-and sign-off asked for their rows to be removed, which was done.
+The verdict was ``SIGNOFF FAIL``, but only on pending rows: ``clocks``,
+``lvs``, ``drc`` and ``record`` passed, and sign-off asked for their rows,
+which the run had read at its start, to be removed. That was done. With the
+renewed list the open checks are slack, electrical, antenna and the
+routing 'tool:' row.
 
 Own checks on this layout: the scan shift simulation of the final netlist
 passes; the layout check reports 38 passed, 13 open and 0 failed once the

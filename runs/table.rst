@@ -82,7 +82,7 @@ Runs
      - -249.3
      - met in all modes
      - 0
-     - 0 router; 12 antenna nets; DRC see runs/10
+     - 0 router; 12 antenna nets; DRC clean
      - 1,492,573
    * - Global route with repair (scratch, from the second pass's tree)
      - global route

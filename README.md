@@ -17,8 +17,8 @@ through the whole sign-off run in all three modes and the project's own
 checks (runs/09). A second pass with reset trees, a tie cell per tied pin,
 wrapper fences for repair cells, three ECO rounds with post-route antenna
 repair, new bond pads and an own metal fill followed, with a whole sign-off
-run on its GDS (runs/10). The misses stand in signoff/pending with their
-figures. Setup at the slow corner is the main one (-3.07 ns); its cause is
+run on its GDS (runs/10), where DRC, LVS, clocks and crossings pass. The
+misses stand in signoff/pending with their figures. Setup at the slow corner is the main one (-3.07 ns); its cause is
 found, and the fix (repair at global route) is in the flow but has been run
 only to global route.
 
@@ -44,7 +44,7 @@ test.
 | scan chains | three, within 10% | 3,527, 3,528 and 3,528 flip-flops, shift simulation passes | `make scan-shift`, runs/07 |
 | global route overflow | none | 0 | runs/08 |
 | power, static IR drop | 3% per rail | 87.7 mW in `func` (release run), static drop 0.91% in `func` (second pass); 117.1 mW, 1.30% in `bist` (second pass) | sign-off, `make power-bist`, runs/10 |
-| DRC, LVS | clean | LVS passes (second pass); DRC: every finished deck part reported no marker, density and pad exit rules included, and the last maximal-rule part was unfinished at landing | sign-off, runs/10 |
+| DRC, LVS | clean | both pass on the second pass (density and pad exit rules included) | sign-off, runs/10 |
 | antennas | none | 12 nets (second pass), 114 in the release run | sign-off, runs/09 and runs/10 |
 
 The design is one flat level, so its flat timing is the sign-off timing itself.
@@ -60,12 +60,11 @@ checks.
 
 Open, each in signoff/pending: setup at the slow corner and recovery on the
 BIST reset net; slew and capacitance misses on long nets around the SRAMs;
-12 antenna nets; the 26 signal ports, which are the bond pads on TopMetal2 (a 'tool:' row:
-sign-off's routing check counts these port pins as signal routing above
+12 antenna nets; the 26 signal ports, which are the bond pads on
+TopMetal2 (a 'tool:' row: sign-off's routing check counts these port pins as signal routing above
 Metal5, and the layout check's routing-layer item, which reads every signal
 and clock wire and finds none above Metal5, stands in for it);
-the last part of DRC, and the run record, since the second pass's
-sign-off run was stopped in DRC. In the layout check, the held capture multiplexer between each SRAM
+and in the layout check, the held capture multiplexer between each SRAM
 output and its register, hold buffers outside two wrapper strips, and the
 SRAM clock pins that the second pass split onto two nets. The cell count is
 2.6 times the plan. The worst measured block has six passes; a block with a
