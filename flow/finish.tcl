@@ -39,12 +39,21 @@ puts $handle $keepout
 close $handle
 
 # Report timing at both corners from extracted parasitics
+# The extraction runs in a session of its own on the written database,
+# with the kit's cut resistances and the corner scaling, as in the ECO
+# stage. Extraction inside this session, without the cut resistances and
+# the corners' scaling, read setup +1.56 ns on the second pass's layout,
+# where sign-off read -3.07 ns.
+exec env EXTRACT_ODB=$out/6_final.odb EXTRACT_SPEF=$out/6_final openroad -no_init -exit \
+  -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/6_final_$corner.spef
+}
 set ::clock_tree_built 1
+set ::sta_recovery_removal_checks_enabled 1
 read_sdc flow/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 set handle [open $reports/final_summary.txt w]
 set cell_area 0.0
 set cells 0

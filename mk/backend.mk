@@ -10,7 +10,7 @@ CTS_INPUTS = $(FLOW_DIR)/place.stamp flow/cts.tcl flow/platform.tcl flow/fences.
 GRT_INPUTS = $(FLOW_DIR)/cts.stamp flow/grt.tcl flow/platform.tcl flow/fences.tcl $(SDC_FILES)
 ROUTE_INPUTS = $(FLOW_DIR)/grt.stamp flow/route.tcl flow/platform.tcl
 ECO_INPUTS = $(FLOW_DIR)/route.stamp flow/eco.tcl flow/extract.tcl flow/platform.tcl flow/fences.tcl $(SDC_FILES)
-FINISH_INPUTS = $(FLOW_DIR)/eco.stamp flow/finish.tcl flow/platform.tcl $(SDC_FILES)
+FINISH_INPUTS = $(FLOW_DIR)/eco.stamp flow/finish.tcl flow/extract.tcl flow/platform.tcl $(SDC_FILES)
 GDS_INPUTS = $(FLOW_DIR)/finish.stamp flow/gds.py flow/fill.py
 
 .PHONY: cts grt route eco finish gds final
