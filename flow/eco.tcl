@@ -76,7 +76,47 @@ foreach inst [$block getInsts] {
   }
 }
 join_fences
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  # A resized cell found no free site in a full wrapper strip with every
+  # neighbour locked. Unlock the cells within 20 um of each new or
+  # resized cell and legalize again; a moved cell's nets are unrouted
+  # below like those of the changed cells.
+  puts "eco: legalization with locked neighbours failed ($message)"
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {round(20.0 * $dbu)}]
+  set bucket [expr {2 * $reach}]
+  set grid [dict create]
+  foreach inst $locked {
+    lassign [$inst getLocation] x y
+    dict lappend grid "[expr {$x / $bucket}],[expr {$y / $bucket}]" $inst
+  }
+  set freed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $bucket}]
+    set row [expr {$y / $bucket}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$column + $dx}],[expr {$row + $dy}]"
+        if {![dict exists $grid $key]} {
+          continue
+        }
+        foreach neighbour [dict get $grid $key] {
+          lassign [$neighbour getLocation] nx ny
+          if {abs($nx - $x) <= $reach && abs($ny - $y) <= $reach && [$neighbour getPlacementStatus] eq "LOCKED"} {
+            $neighbour setPlacementStatus PLACED
+            incr freed
+          }
+        }
+      }
+    }
+  }
+  puts "eco: unlocked $freed cells near the new and resized cells"
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
