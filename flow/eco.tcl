@@ -172,23 +172,37 @@ if {[file exists $reports/${output}_drc.rpt]} {
 set antennas [check_antennas -report_file $reports/${output}_antennas.txt]
 
 # Repair the antennas that the router left
-# Decap cells hold every free site by now, so those within 10 um of each
-# gate on a net over the ratio are removed to make room for its diode. The
-# sites that the diodes leave free get plain filler at finishing.
-set diodes_before [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
-if {$antennas > 0 && $::env(ECO_ANTENNAS)} {
+# Decap cells hold every free site by now, so those within 20 um of each
+# gate on a net over the ratio, in its row, are removed to make room for
+# its diode. Where the legalizer still finds no site for a diode (6 diodes
+# in the release run at commit c0cc3d9, where 17 of the 93 nets had a gate
+# inside a wrapper fence, in which a diode, joining no group, cannot
+# stand), the new diodes are taken out again and decap cells are cleared in a wider
+# window, up to 80 um and 20 um across rows. The sites that the diodes leave
+# free get plain filler at finishing.
+proc diode_set {} {
+  set diodes [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      dict set diodes $inst 1
+    }
+  }
+  return $diodes
+}
+proc free_decaps {antenna_nets reach_x reach_y} {
+  set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set bucket [expr {round(10.0 * $dbu)}]
+  set rx [expr {round($reach_x * $dbu)}]
+  set ry [expr {round($reach_y * $dbu)}]
+  set bx [expr {max($rx, 1)}]
+  set by [expr {max($ry, 1)}]
   set decaps [dict create]
   foreach inst [$block getInsts] {
     if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
       lassign [$inst getLocation] x y
-      dict lappend decaps "$y,[expr {$x / $bucket}]" $inst
+      dict lappend decaps "[expr {$x / $bx}],[expr {$y / $by}]" $inst
     }
   }
-  set handle [open $reports/${output}_antennas.txt]
-  set antenna_nets [regexp -all -inline -line {^Net: (\S+)} [read $handle]]
-  close $handle
   set removed 0
   foreach {line name} $antenna_nets {
     set net [$block findNet $name]
@@ -200,21 +214,56 @@ if {$antennas > 0 && $::env(ECO_ANTENNAS)} {
         continue
       }
       lassign [[$iterm getInst] getLocation] x y
-      set column [expr {$x / $bucket}]
-      foreach key [list "$y,[expr {$column - 1}]" "$y,$column" "$y,[expr {$column + 1}]"] {
-        if {![dict exists $decaps $key]} {
-          continue
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          set key "[expr {$x / $bx + $dx}],[expr {$y / $by + $dy}]"
+          if {![dict exists $decaps $key]} {
+            continue
+          }
+          set kept {}
+          foreach decap [dict get $decaps $key] {
+            lassign [$decap getLocation] cx cy
+            if {abs($cx - $x) <= $rx && abs($cy - $y) <= $ry} {
+              odb::dbInst_destroy $decap
+              incr removed
+            } else {
+              lappend kept $decap
+            }
+          }
+          dict set decaps $key $kept
         }
-        foreach decap [dict get $decaps $key] {
-          odb::dbInst_destroy $decap
-          incr removed
-        }
-        dict unset decaps $key
       }
     }
   }
-  puts "eco: removed $removed decap cells beside [expr {[llength $antenna_nets] / 2}] nets over the antenna ratio"
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  return $removed
+}
+set diodes_before [dict size [diode_set]]
+if {$antennas > 0 && $::env(ECO_ANTENNAS)} {
+  set handle [open $reports/${output}_antennas.txt]
+  set antenna_nets [regexp -all -inline -line {^Net: (\S+)} [read $handle]]
+  close $handle
+  set repaired 0
+  foreach {reach_x reach_y} {20.0 0.0 40.0 8.0 80.0 20.0} {
+    set removed [free_decaps $antenna_nets $reach_x $reach_y]
+    puts "eco: removed $removed decap cells within $reach_x um and $reach_y um across rows of the gates of [expr {[llength $antenna_nets] / 2}] nets over the antenna ratio"
+    set present [diode_set]
+    if {![catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]} {
+      set repaired 1
+      break
+    }
+    puts "eco: antenna repair failed ($message)"
+    set undone 0
+    dict for {inst -} [diode_set] {
+      if {![dict exists $present $inst]} {
+        odb::dbInst_destroy $inst
+        incr undone
+      }
+    }
+    puts "eco: took out the $undone diodes of the failed attempt"
+  }
+  if {!$repaired} {
+    error "eco: antenna repair found no site for its diodes"
+  }
   global_connect
   detailed_route -output_drc $reports/${output}_antenna_drc.rpt -drc_report_iter_step 5 -verbose 1
   global_connect
@@ -225,7 +274,7 @@ if {$antennas > 0 && $::env(ECO_ANTENNAS)} {
   }
   set antennas [check_antennas -report_file $reports/${output}_antennas.txt]
 }
-set diodes [expr {[llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]] - $diodes_before}]
+set diodes [expr {[dict size [diode_set]] - $diodes_before}]
 write_db $out/$output.odb
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"

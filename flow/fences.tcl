@@ -3,9 +3,13 @@
 # Add the new cells of a wrapper and of its macro's pin paths to its group
 # Repair, tie and hold cells join no group when they are made, so the
 # legalizer may leave them far from the macro whose pins they serve. A free
-# cell joins when repair named it inside the wrapper, or when it lies near
-# the fence and shares a net with the macro, and a buffer when it shares
-# one with a cell that joined so. Locked cells stay.
+# cell near the fence joins when repair named it inside the wrapper or when
+# it shares a net with the macro, and a buffer when it shares one with a
+# cell that joined so. Locked cells stay. A cell far from the fence stays
+# where repair put it, even when named inside the wrapper: repair names the
+# repeaters of a long net after its loads, and pulled into the fence such a
+# repeater left the first part of the net unbuffered (0.54 pF and 3.7 ns
+# on a net into the dump wrapper in the release run at commit c0cc3d9).
 proc join_fences {{reach 60.0}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -39,15 +43,15 @@ proc join_fences {{reach 60.0}} {
       lassign [$inst getLocation] x y
       foreach fence $fences {
         lassign $fence group wrapper x1 y1 x2 y2
+        if {$x < $x1 - $reach || $x > $x2 + $reach || $y < $y1 - $reach || $y > $y2 + $reach} {
+          continue
+        }
         if {$pass == 0 && [regexp "(^|\[./\])${wrapper}\[./\]" [$inst getName]]} {
           $group addInst $inst
           lappend added $inst
           incr joined
           incr found
           break
-        }
-        if {$x < $x1 - $reach || $x > $x2 + $reach || $y < $y1 - $reach || $y > $y2 + $reach} {
-          continue
         }
         if {[fence_neighbour $inst $wrapper $anchors]} {
           $group addInst $inst

@@ -88,14 +88,23 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $reports
 # Nets between the engine and a wrapper's strip run around the macro in
 # between, which the placement estimate misses. Repair on the routed
 # database can resize but not rebuffer them, so buffering happens here.
+# A second round repairs on the routes of the first round's changes: in a
+# trial from the release run's clock-tree database (six threads), setup
+# went from -0.505 ns after the first round to -0.025 ns after the second,
+# with the fence rule that keeps far repeaters out of the wrapper groups.
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.3 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-join_fences
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+foreach {round margin} {1 0.3 2 0.2} {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $margin -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  join_fences
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair$round.rpt
+  estimate_parasitics -global_routing
+  puts [format "grt: after repair round %d, slow setup WNS %.3f ns, fast hold WNS %.3f ns" $round \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+}
 
 # Repair antennas
 estimate_parasitics -global_routing
