@@ -92,3 +92,11 @@ Runs
      - 0
      - not run
      - not measured
+   * - Third pass (release run, 1109557)
+     - GDS, sign-off (DRC and record unfinished at this record)
+     - -0.639
+     - -9.42
+     - met in all three modes
+     - 0
+     - not finished
+     - 1,490,780

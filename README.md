@@ -11,16 +11,14 @@ three scan chains. The chip sits in a 48-pad ring.
 
 ![Second pass, routed](runs/layout_second_pass.png)
 
-The design is **not signed off**. One `make signoff` from a clean checkout
-has taken it from the RTL to a GDS with seal ring, bond pads and metal fill,
-through the whole sign-off run in all three modes and the project's own
-checks (runs/09). A second pass with reset trees, a tie cell per tied pin,
-wrapper fences for repair cells, three ECO rounds with post-route antenna
-repair, new bond pads and an own metal fill followed, with a whole sign-off
-run on its GDS (runs/10), where DRC, LVS, clocks and crossings pass. The
-misses stand in signoff/pending with their figures. Setup at the slow corner is the main one (-3.07 ns); its cause is
-found, and the fix (repair at global route) is in the flow but has been run
-only to global route.
+The design is **not signed off**. Two release runs have taken it from a
+clean checkout to a GDS with seal ring, bond pads and metal fill and through
+the whole sign-off run in all three modes (runs/09, and runs/11 at commit
+1109557, whose DRC and record checks had not ended when runs/11 was
+written). In the second, global route repairs in two rounds, far repeaters
+stay out of the wrapper fences, and slow-corner setup came to -0.639 ns
+(6 endpoints) from -3.074 ns on the second pass (runs/10); LVS, clocks and
+crossings pass. The misses stand in signoff/pending with their figures.
 
 RTL freeze: the RTL is frozen at commit b4cb455, the last commit that changed
 rtl/. Later RTL changes need a reason from a report, a review or a failing
@@ -30,9 +28,9 @@ test.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| `clk` setup, slow corner | 120 MHz, WNS at least 0 | -3.074 ns, 132 endpoints (second pass); +0.149 ns on global-route estimates with repair at global route, not yet routed | sign-off, runs/10 |
-| hold | at least 0 | met in all three modes (second pass); the release run missed by 0.021 ns in `func` and 0.145 ns in `shift` | sign-off, runs/09 and runs/10 |
-| recovery | at least 0 | met on the datapath reset tree; -1.248 ns on the BIST reset net into the sbuf3 collar (26 endpoints) | sign-off, runs/10 |
+| `clk` setup, slow corner | 120 MHz, WNS at least 0 | -0.639 ns, 6 endpoints (release run at 1109557); -3.074 ns on the second pass | sign-off, runs/11 and runs/10 |
+| hold | at least 0 | met in all three modes (second pass and release run at 1109557); the first release run missed by 0.021 ns in `func` and 0.145 ns in `shift` | sign-off, runs/09 to runs/11 |
+| recovery | at least 0 | -0.600 ns, 24 endpoints from the reset synchronizer into the sbuf3 collar (release run at 1109557); -1.248 ns on the second pass | sign-off, runs/11 and runs/10 |
 | placed setup, slow | within 5% of the period | +0.008 ns, ideal clocks | runs/07 |
 | block time | at most 116,000 cycles | 98,834 cycles, worst block of the workload run (six passes, every channel initialized in block 0) | sign-off bench, runs/08 |
 | memory BIST | under 30,000 cycles | 10,251 cycles; passes in netlist simulation | sign-off bench and gatesim, runs/08 |
@@ -44,8 +42,8 @@ test.
 | scan chains | three, within 10% | 3,527, 3,528 and 3,528 flip-flops, shift simulation passes | `make scan-shift`, runs/07 |
 | global route overflow | none | 0 | runs/08 |
 | power, static IR drop | 3% per rail | 87.7 mW in `func` (release run), static drop 0.91% in `func` (second pass); 117.1 mW, 1.30% in `bist` (second pass) | sign-off, `make power-bist`, runs/10 |
-| DRC, LVS | clean | both pass on the second pass (density and pad exit rules included) | sign-off, runs/10 |
-| antennas | none | 12 nets (second pass), 114 in the release run | sign-off, runs/09 and runs/10 |
+| DRC, LVS | clean | both pass on the second pass (density and pad exit rules included); LVS passes in the release run at 1109557, whose DRC had not ended at runs/11 | sign-off, runs/10 and runs/11 |
+| antennas | none | 9 nets (release run at 1109557), 12 on the second pass, 114 in the first release run | sign-off, runs/09 to runs/11 |
 
 The design is one flat level, so its flat timing is the sign-off timing itself.
 
@@ -58,9 +56,8 @@ netlists, the Murphi models, the flow from synthesis to GDS with an ECO stage,
 the scan shift simulation, the four-state reset simulation and the layout
 checks.
 
-Open, each in signoff/pending: setup at the slow corner and recovery on the
-BIST reset net; slew and capacitance misses on long nets around the SRAMs;
-12 antenna nets; the 26 signal ports, which are the bond pads on
+Open, each in signoff/pending: setup and recovery at the slow corner; 37 slew
+and 51 capacitance misses on long nets around the SRAMs; 9 antenna nets; the 26 signal ports, which are the bond pads on
 TopMetal2 (a 'tool:' row: sign-off's routing check counts these port pins as signal routing above
 Metal5, and the layout check's routing-layer item, which reads every signal
 and clock wire and finds none above Metal5, stands in for it);
