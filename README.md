@@ -9,7 +9,7 @@ checksum found wrong. Seven 512x64 SRAMs hold the sample buffers, the channel
 states and the dump records, with SEC-DED on the last two, memory BIST and
 three scan chains. The chip sits in a 48-pad ring.
 
-![Second pass, routed](runs/layout_second_pass.png)
+![Release run at 1109557, routed](runs/layout_third_pass.png)
 
 The design is **not signed off**. Two release runs have taken it from a
 clean checkout to a GDS with seal ring, bond pads and metal fill and through
