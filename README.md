@@ -78,8 +78,8 @@ It runs the reference model's own tests, the sign-off command's lock, design,
 bench, coverage and mutants checks, the flow through placement, the floorplan
 and scan check, the early sign-off run on the placed database, the scan shift
 simulation and a short four-state reset simulation. CI calls it through
-`.ci/run`, with the function checks and the flow side by side (17 minutes on a
-clean clone of commit 8b6e469).
+`.ci/run`, with the function checks and the flow side by side (about 14 minutes on a
+clean clone of commit 1109557).
 
 Other targets:
 
