@@ -90,10 +90,11 @@ crossings    pass    14 of 14 items
 ir, power    pass
 equiv, rtl,  pass
 gatesim,
-structure
+structure,
+mutants
 ===========  ======  ============================================================
 
-DRC, mutants, record and the project's own checks (scan shift on the final
+DRC, record and the project's own checks (scan shift on the final
 netlist, xprop, the layout check, bist power) were still running when this
 record was written and have no figure here. The verdict of the run is
 therefore not known from this record.
