@@ -10,10 +10,12 @@ CTS_INPUTS = $(FLOW_DIR)/place.stamp flow/cts.tcl flow/platform.tcl flow/fences.
 GRT_INPUTS = $(FLOW_DIR)/cts.stamp flow/grt.tcl flow/platform.tcl flow/fences.tcl $(SDC_FILES)
 ROUTE_INPUTS = $(FLOW_DIR)/grt.stamp flow/route.tcl flow/platform.tcl
 ECO_INPUTS = $(FLOW_DIR)/route.stamp flow/eco.tcl flow/extract.tcl flow/platform.tcl flow/fences.tcl $(SDC_FILES)
-FINISH_INPUTS = $(FLOW_DIR)/eco.stamp flow/finish.tcl flow/extract.tcl flow/platform.tcl $(SDC_FILES)
+DRIVERS_INPUTS = $(FLOW_DIR)/eco.stamp flow/drivers.tcl flow/eco_route.tcl flow/eco.tcl flow/extract.tcl flow/platform.tcl \
+	flow/fences.tcl $(SDC_FILES)
+FINISH_INPUTS = $(FLOW_DIR)/drivers.stamp flow/finish.tcl flow/extract.tcl flow/platform.tcl $(SDC_FILES)
 GDS_INPUTS = $(FLOW_DIR)/finish.stamp flow/gds.py flow/fill.py
 
-.PHONY: cts grt route eco finish gds final
+.PHONY: cts grt route eco drivers finish gds final
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(FLOW_DIR)/5_cts.odb,$(OPENROAD) flow/cts.tcl)
@@ -29,7 +31,13 @@ ECO_ROUND = ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_ANTENNAS=$(4) $(OPE
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(FLOW_DIR)/5_eco.odb,$(call ECO_ROUND,func,5_route,5_eco_1,0) && $(call ECO_ROUND,shift,5_eco_1,5_eco_2,0) && $(call ECO_ROUND,func,5_eco_2,5_eco,1))
 
-finish: eco
+# Strong drivers on the nets that the extracted wires make slow, then a
+# last func round with antenna repair
+DRIVERS_SLEW ?= 1.5
+drivers: eco
+	$(call run_stage,drivers,$(DRIVERS_INPUTS),$(FLOW_DIR)/5_eco_final.odb,DRIVERS_INPUT=5_eco DRIVERS_OUTPUT=5_drivers DRIVERS_SLEW=$(DRIVERS_SLEW) $(OPENROAD) flow/drivers.tcl && $(call ECO_ROUND,func,5_drivers,5_eco_final,1))
+
+finish: drivers
 	$(call run_stage,finish,$(FINISH_INPUTS),$(FLOW_DIR)/6_final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: finish

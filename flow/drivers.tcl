@@ -1,0 +1,160 @@
+# Strong drivers for the slow nets of the routed kankan_corr
+# Reads DRIVERS_INPUT, writes DRIVERS_OUTPUT. Repair by the resizer reads
+# a net's length from its pins, and the routed nets into the wrapper strips
+# run up to four times their half-perimeter (0.32 pF of wire on a 375 um
+# net in a trial route). On those nets it neither buffered nor found a
+# larger size: in the release run at commit 1109557 an o21ai_1 drove
+# 0.183 pF at a 2.73 ns slew on the worst setup path, and two buf_1
+# repeaters on the reset net into the sbuf3 collar drove 0.36 and 0.27 pF,
+# which left recovery 0.6 ns short. This step works from the extracted
+# wires alone: every driver whose output slew exceeds DRIVERS_SLEW at the
+# slow corner, or whose load exceeds a pin limit, gets a strong buffer at
+# its output pin, or a larger size where it is a buffer or an inverter.
+# The flow's bound is 1.5 ns, 60% of the library's 2.51 ns limit: on the
+# release run's ECO database it takes 310 drivers, against 1,107 over
+# 1.0 ns and 87 over 2.0 ns, and it holds the weak drivers of the setup
+# and recovery misses (2.73, 2.23 and 1.69 ns).
+# The changed nets are then routed again, with every other wire kept.
+
+source flow/platform.tcl
+source flow/fences.tcl
+source flow/eco_route.tcl
+set out $::env(FLOW_OUT)
+set reports $::env(FLOW_REPORTS)
+set input $::env(DRIVERS_INPUT)
+set output $::env(DRIVERS_OUTPUT)
+set slew_limit $::env(DRIVERS_SLEW)
+read_db $out/$input.odb
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set ::sta_recovery_removal_checks_enabled 1
+
+# Read the extracted parasitics of the input
+eco_read_extracted $input
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+puts [format "drivers: before, slow setup WNS %.3f ns TNS %.1f ns, fast hold WNS %.3f ns" \
+  [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+  [sta::worst_slack -min -corner fast]]
+
+# List the pins over the slew bound or a capacitance limit
+# Limits hold in every mode, so scan_mode is left free here. The bound
+# is applied to every pin for this report only. The output pads' pins and
+# the SRAM outputs are judged against the board load and the macro's
+# table (see the sign-off configuration), so they are left out.
+unset_case_analysis [get_ports scan_mode]
+set_max_transition $slew_limit [current_design]
+report_check_types -max_slew -max_capacitance -violators -corner slow > $reports/${output}_candidates.txt
+set handle [open $reports/${output}_candidates.txt]
+set text [read $handle]
+close $handle
+set pins [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text]
+if {[regexp -line {VIOLATED} $text] && [llength $pins] == 0} {
+  error "drivers: the report lists violators but no line was read"
+}
+
+# Find the driver of each listed pin's net
+set drivers [dict create]
+foreach {line name} $pins {
+  set cut [string last / $name]
+  set inst_name [string range $name 0 [expr {$cut - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    # The database escapes the brackets of bus bits in names
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "drivers: the report names an unknown instance in $name"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "drivers: the report names an unknown pin $name"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {[$master isBlock] || [string match PAD* [$master getType]]} {
+    continue
+  }
+  dict set drivers [$net getName] $driver
+}
+puts "drivers: [expr {[llength $pins] / 2}] pins over the bound, on [dict size $drivers] nets"
+
+# Give each driver strength
+# A buffer or an inverter takes the size of 8, or of 16 where it already
+# had 8; a logic cell or a flip-flop keeps its size and drives a buf_8
+# placed at its output pin, which then drives the whole net. The buffer
+# joins the driver's fence group, so that it stays beside the driver.
+eco_snapshot
+set resized 0
+set inserted 0
+dict for {name driver} $drivers {
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} {
+    set size [expr {$size < 8 ? 8 : 16}]
+    if {"sg13g2_${kind}_$size" ne $master} {
+      replace_cell [$inst getName] sg13g2_${kind}_$size
+      incr resized
+    }
+    continue
+  }
+  set box [$driver getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  # The names given are the bases of the new cell's and net's names
+  set made [insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+    -buffer_name drive_buffer -net_name drive_net]
+  set buffer [sta::sta_to_db_inst $made]
+  if {$buffer eq "NULL" || $buffer eq ""} {
+    error "drivers: insert_buffer made no buffer on $name"
+  }
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $buffer
+  }
+  incr inserted
+}
+puts "drivers: $resized buffers and inverters resized, $inserted buffers inserted"
+
+# Legalize and route the changes
+remove_fillers
+global_route -start_incremental
+eco_legalize
+set nets [eco_unroute]
+global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+detailed_route -output_drc $reports/${output}_drc.rpt -drc_report_iter_step 5 -verbose 1
+global_connect
+write_db $out/$output.odb
+if {![design_is_routed]} {
+  error "drivers: nets are left unrouted"
+}
+set violations 0
+if {[file exists $reports/${output}_drc.rpt]} {
+  set handle [open $reports/${output}_drc.rpt]
+  set violations [regexp -all {violation type:} [read $handle]]
+  close $handle
+}
+set handle [open $reports/${output}_summary.txt w]
+puts $handle "slew_bound_ns $slew_limit"
+puts $handle "nets_over_bound [dict size $drivers]"
+puts $handle "drivers_resized $resized"
+puts $handle "buffers_inserted $inserted"
+puts $handle "nets_rerouted $nets"
+puts $handle "router_violations $violations"
+close $handle
+puts [exec cat $reports/${output}_summary.txt]
