@@ -96,7 +96,12 @@ puts "drivers: [expr {[llength $pins] / 2}] pins over the bound, on [dict size $
 # had 8; a logic cell or a flip-flop keeps its size and drives a buf_8
 # placed at its output pin, which then drives the whole net. The buffer
 # joins the driver's fence group, so that it stays beside the driver.
+# The changes are made in incremental global routing, so that the router
+# routes the new and changed nets afresh (begun after them, it left the
+# new nets without a guide, and detailed routing left them open).
 eco_snapshot
+remove_fillers
+global_route -start_incremental
 set resized 0
 set inserted 0
 dict for {name driver} $drivers {
@@ -129,8 +134,6 @@ dict for {name driver} $drivers {
 puts "drivers: $resized buffers and inverters resized, $inserted buffers inserted"
 
 # Legalize and route the changes
-remove_fillers
-global_route -start_incremental
 eco_legalize
 set nets [eco_unroute]
 global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
@@ -140,7 +143,7 @@ check_placement -verbose
 detailed_route -output_drc $reports/${output}_drc.rpt -drc_report_iter_step 5 -verbose 1
 global_connect
 write_db $out/$output.odb
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   error "drivers: nets are left unrouted"
 }
 set violations 0
