@@ -8,7 +8,7 @@
 # repeaters on the reset net into the sbuf3 collar drove 0.36 and 0.27 pF,
 # which left recovery 0.6 ns short. This step works from the extracted
 # wires alone: every driver whose output slew exceeds DRIVERS_SLEW at the
-# slow corner, or whose load exceeds a pin limit, gets a strong buffer at
+# slow corner, or whose load exceeds DRIVERS_CAP, gets a strong buffer at
 # its output pin, or a larger size where it is a buffer or an inverter.
 # The flow's bound is 1.5 ns, 60% of the library's 2.51 ns limit: on the
 # release run's ECO database it takes 310 drivers, against 1,107 over
@@ -24,6 +24,7 @@ set reports $::env(FLOW_REPORTS)
 set input $::env(DRIVERS_INPUT)
 set output $::env(DRIVERS_OUTPUT)
 set slew_limit $::env(DRIVERS_SLEW)
+set cap_limit $::env(DRIVERS_CAP)
 read_db $out/$input.odb
 source $platform/setRC.tcl
 set_dont_use $dont_use
@@ -42,13 +43,18 @@ puts [format "drivers: before, slow setup WNS %.3f ns TNS %.1f ns, fast hold WNS
   [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
   [sta::worst_slack -min -corner fast]]
 
-# List the pins over the slew bound or a capacitance limit
-# Limits hold in every mode, so scan_mode is left free here. The bound
-# is applied to every pin for this report only. The output pads' pins and
+# List the pins over the slew bound or the capacitance bound
+# Limits hold in every mode, so scan_mode is left free here. The bounds
+# are applied to every pin for this report only. The capacitance bound,
+# DRIVERS_CAP at the slow corner, whose extraction is 1.12 times nominal,
+# stands for the 300 fF output limit of the typical and fast corners'
+# Liberty: the release run at commit 1109557 had 17 outputs over it at the
+# typical corner, which the slow corner's 600 fF limit passed. The output pads' pins and
 # the SRAM outputs are judged against the board load and the macro's
 # table (see the sign-off configuration), so they are left out.
 unset_case_analysis [get_ports scan_mode]
 set_max_transition $slew_limit [current_design]
+set_max_capacitance $cap_limit [current_design]
 report_check_types -max_slew -max_capacitance -violators -corner slow > $reports/${output}_candidates.txt
 set handle [open $reports/${output}_candidates.txt]
 set text [read $handle]
@@ -154,6 +160,7 @@ if {[file exists $reports/${output}_drc.rpt]} {
 }
 set handle [open $reports/${output}_summary.txt w]
 puts $handle "slew_bound_ns $slew_limit"
+puts $handle "capacitance_bound_pf $cap_limit"
 puts $handle "nets_over_bound [dict size $drivers]"
 puts $handle "drivers_resized $resized"
 puts $handle "buffers_inserted $inserted"

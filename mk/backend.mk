@@ -34,8 +34,9 @@ eco: route
 # Strong drivers on the nets that the extracted wires make slow, then a
 # last func round with antenna repair
 DRIVERS_SLEW ?= 1.5
+DRIVERS_CAP ?= 0.30
 drivers: eco
-	$(call run_stage,drivers,$(DRIVERS_INPUTS),$(FLOW_DIR)/5_eco_final.odb,DRIVERS_INPUT=5_eco DRIVERS_OUTPUT=5_drivers DRIVERS_SLEW=$(DRIVERS_SLEW) $(OPENROAD) flow/drivers.tcl && $(call ECO_ROUND,func,5_drivers,5_eco_final,1))
+	$(call run_stage,drivers,$(DRIVERS_INPUTS),$(FLOW_DIR)/5_eco_final.odb,DRIVERS_INPUT=5_eco DRIVERS_OUTPUT=5_drivers DRIVERS_SLEW=$(DRIVERS_SLEW) DRIVERS_CAP=$(DRIVERS_CAP) $(OPENROAD) flow/drivers.tcl && $(call ECO_ROUND,func,5_drivers,5_eco_final,1))
 
 finish: drivers
 	$(call run_stage,finish,$(FINISH_INPUTS),$(FLOW_DIR)/6_final.odb,$(OPENROAD) flow/finish.tcl)
