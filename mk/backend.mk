@@ -10,12 +10,14 @@ CTS_INPUTS = $(FLOW_DIR)/place.stamp flow/cts.tcl flow/platform.tcl flow/fences.
 GRT_INPUTS = $(FLOW_DIR)/cts.stamp flow/grt.tcl flow/platform.tcl flow/fences.tcl $(SDC_FILES)
 ROUTE_INPUTS = $(FLOW_DIR)/grt.stamp flow/route.tcl flow/platform.tcl
 ECO_INPUTS = $(FLOW_DIR)/route.stamp flow/eco.tcl flow/extract.tcl flow/platform.tcl flow/fences.tcl $(SDC_FILES)
-DRIVERS_INPUTS = $(FLOW_DIR)/eco.stamp flow/drivers.tcl flow/eco_route.tcl flow/eco.tcl flow/extract.tcl flow/platform.tcl \
+DRIVERS_INPUTS = $(FLOW_DIR)/eco.stamp flow/drivers.tcl flow/eco_route.tcl flow/extract.tcl flow/platform.tcl \
 	flow/fences.tcl $(SDC_FILES)
-FINISH_INPUTS = $(FLOW_DIR)/drivers.stamp flow/finish.tcl flow/extract.tcl flow/platform.tcl $(SDC_FILES)
+ECO_FINAL_INPUTS = $(FLOW_DIR)/drivers.stamp flow/eco.tcl flow/extract.tcl flow/platform.tcl flow/fences.tcl $(SDC_FILES)
+ANTENNAS_INPUTS = $(FLOW_DIR)/eco_final.stamp flow/antennas.tcl flow/eco_route.tcl flow/platform.tcl flow/fences.tcl
+FINISH_INPUTS = $(FLOW_DIR)/antennas.stamp flow/finish.tcl flow/extract.tcl flow/platform.tcl $(SDC_FILES)
 GDS_INPUTS = $(FLOW_DIR)/finish.stamp flow/gds.py flow/fill.py
 
-.PHONY: cts grt route eco drivers finish gds final
+.PHONY: cts grt route eco drivers eco-final antennas finish gds final
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(FLOW_DIR)/5_cts.odb,$(OPENROAD) flow/cts.tcl)
@@ -31,14 +33,21 @@ ECO_ROUND = ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_ANTENNAS=$(4) $(OPE
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(FLOW_DIR)/5_eco.odb,$(call ECO_ROUND,func,5_route,5_eco_1,0) && $(call ECO_ROUND,shift,5_eco_1,5_eco_2,0) && $(call ECO_ROUND,func,5_eco_2,5_eco,1))
 
-# Strong drivers on the nets that the extracted wires make slow, then a
-# last func round with antenna repair
+# Strong drivers on the nets that the extracted wires make slow
 DRIVERS_SLEW ?= 1.5
 DRIVERS_CAP ?= 0.30
 drivers: eco
-	$(call run_stage,drivers,$(DRIVERS_INPUTS),$(FLOW_DIR)/5_eco_final.odb,DRIVERS_INPUT=5_eco DRIVERS_OUTPUT=5_drivers DRIVERS_SLEW=$(DRIVERS_SLEW) DRIVERS_CAP=$(DRIVERS_CAP) $(OPENROAD) flow/drivers.tcl && $(call ECO_ROUND,func,5_drivers,5_eco_final,1))
+	$(call run_stage,drivers,$(DRIVERS_INPUTS),$(FLOW_DIR)/5_drivers.odb,DRIVERS_INPUT=5_eco DRIVERS_OUTPUT=5_drivers DRIVERS_SLEW=$(DRIVERS_SLEW) DRIVERS_CAP=$(DRIVERS_CAP) $(OPENROAD) flow/drivers.tcl)
 
-finish: drivers
+# A last func round
+eco-final: drivers
+	$(call run_stage,eco_final,$(ECO_FINAL_INPUTS),$(FLOW_DIR)/5_eco_4.odb,$(call ECO_ROUND,func,5_drivers,5_eco_4,0))
+
+# Antenna diodes in the wrappers' fence groups
+antennas: eco-final
+	$(call run_stage,antennas,$(ANTENNAS_INPUTS),$(FLOW_DIR)/5_eco_final.odb,ANTENNAS_INPUT=5_eco_4 ANTENNAS_OUTPUT=5_eco_final $(OPENROAD) flow/antennas.tcl)
+
+finish: antennas
 	$(call run_stage,finish,$(FINISH_INPUTS),$(FLOW_DIR)/6_final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: finish
