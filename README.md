@@ -90,13 +90,14 @@ Other targets:
 | `make cases`, `make cases-check` | regenerate the model-driven test cases, or check the committed ones |
 | `make model` | the Murphi models (outside CI, needs the Debian package `rumur`) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make cts`, `grt`, `route`, `eco`, `finish`, `gds`, `final` | back-end stages to 6_final.odb and 6_final.gds |
+| `make cts`, `grt`, `route`, `eco`, `drivers`, `eco-final`, `antennas`, `finish`, `gds`, `final` | back-end stages to 6_final.odb and 6_final.gds: after three ECO rounds on the routed database, `drivers` gives each output over 1.5 ns of slew or 0.30 pF at the slow corner a strong buffer or size, `eco-final` repairs once more in `func`, and `antennas` puts diodes beside the gates still over the antenna ratio |
 | `make signoff` | every stage to GDS, the whole sign-off run and the own checks below (184 minutes on eight threads in the release run, outside CI); `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
 | `make scan-shift`, `scan-shift-final` | shift patterns through every chain of the placed or final netlist (Icarus) |
 | `make xprop` | four-state reset simulation of the RTL: no output unknown after reset (Icarus) |
 | `make check-layout` | the floorplan and scan targets on a routed database and its GDS |
 | `make power-bist` | power and static drop in `bist` (signoff/kankan_corr_bist.toml) |
 | `make verify-faults`, `check-layout-faults` | plant a fault for each own check and see it fail |
+| `scripts/fit_layer_rc.py` | fits the capacitance and resistance per micron of Metal2 to Metal5 to the extraction of a routed run, and compares the estimate with the extraction (runs/12) |
 | `make bench-lanes` | elaborate the core at `LANES` 6 to 10 |
 
 Required tools, as installed on the build machine: `signoff` (the project's
