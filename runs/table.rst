@@ -93,10 +93,26 @@ Runs
      - not run
      - not measured
    * - Third pass (release run, 1109557)
-     - GDS, sign-off (DRC and record unfinished at this record)
+     - GDS, sign-off OPEN (runs/12 has the whole run)
      - -0.639
      - -9.42
      - met in all three modes
      - 0
-     - not finished
+     - pass
      - 1,490,780
+   * - Layer RC trial (exp. branch, 4 threads)
+     - detailed route, extracted
+     - -1.184
+     - -9.9
+     - -0.037 slow, -0.027 fast
+     - 0
+     - not run
+     - not measured
+   * - Fourth pass (release run, 8cff119)
+     - GDS, sign-off: SIGNOFF_R4
+     - -0.158 (flow extraction)
+     - -1.86 (flow extraction)
+     - -0.103 in shift (flow extraction)
+     - 0
+     - DRC_R4
+     - 1,502,452
