@@ -152,3 +152,75 @@ The estimate still reads 1.2 ns better than the extraction. The worst
 paths of the trial are of the same kind as before: a nand2_1 driving
 0.20 pF and an inv_1 driving 0.22 pF in the BIST controller. The drivers
 stage was not run on the trial.
+
+Weak repeaters: a trial on the run's last-round database
+-------------------------------------------------------
+
+A copy of ``flow/drivers.tcl``, not in the flow, added the buffers and
+inverters of size 1 or 2 whose output slew exceeded 0.6 ns and whose
+setup slack was under 0.5 ns at the slow corner (15 cells, among them
+``fanout30934`` and the checksum path's two buf_1), and ran on the
+release run's ``5_eco_4`` (four threads). The 0.30 pF bound there also
+took many of the first pass's buf_8 drive buffers to buf_16: 371 nets,
+294 resized, 17 buffers inserted, 614 nets routed again, 0 router
+violations. On its extraction, with ``scan_en`` free as in the ECO
+rounds: setup +0.292 ns at the slow corner, recovery included; hold
+-0.164 ns slow and -0.059 ns fast. Setup closes this way, and hold then
+needs its own rounds (``func`` and ``shift``) after the drivers, ahead of
+the antenna stage.
+
+Sign-off of the release run at 8cff119
+--------------------------------------
+
+The sign-off run of the release run at 8cff119 (eight cores) ended
+``SIGNOFF OPEN``: 25 checks passed, and slack, electrical and routing were
+open, each under its pending row.
+
+===========  ======  ============================================================
+Check        Result  Figures
+===========  ======  ============================================================
+slack        open    recovery -0.158 ns (8 endpoints, the reset synchronizer into
+                     the dump collar); setup -0.113 ns (17 endpoints, checksum);
+                     hold in ``shift`` -0.103 ns fast (18 endpoints) and
+                     -0.056 ns typical (6); hold met in ``func`` and ``bist``
+electrical   open    45 slew pins over at the slow corner (worst 3.77 ns), 2
+                     capacitance pins (fanout30934/X 599 fF, fanout30947/X
+                     398 fF)
+routing      open    the 26 bond-pad port pins on TopMetal2 (the 'tool:' row);
+                     0 router violations
+antenna      pass
+drc          pass    3 of 3 items, 5,619 s
+lvs          pass    22 of 22 items
+power, ir    pass    88.0 mW, static drop 0.92%
+clocks,      pass
+crossings,
+equiv, rtl,
+gatesim,
+mutants
+===========  ======  ============================================================
+
+The record check wrote 17 figures to runs/signoff.csv. Of the project's
+own checks, the scan shift through the final netlist (0 mismatches in the
+three chains), xprop and the layout check (44 passed, 7 open, 0 failed)
+passed, and so did ``bist`` power (116.7 mW, static drop 1.30%). The
+make target ``signoff`` ended with every step passed, 197 minutes after
+the run's start at the drivers stage (the stages to GDS took 73 of them).
+
+What is left
+------------
+
+* Setup and recovery: the buf_1 repeaters that the last round's fanout
+  repair put on routed nets. The weak-repeater trial above closed setup on
+  the same database.
+* Hold in ``shift``: the drive buffers made front-end word paths into the
+  sbuf0 capture multiplexers faster, and no ``shift`` round ran after
+  them. The trial's hold misses need the same.
+* The estimate still reads the routed design about 1.2 ns better than the
+  extraction with the fitted layer RC; the worst paths there are again
+  single weak gates on long nets, which the drivers stage serves.
+
+A branch of the flow (``next``, commit 0029443) puts the fitted layer RC
+into every estimate, the weak-repeater rule into the drivers stage, and a
+hold-only ``func`` round and a ``shift`` round between the drivers and the
+antenna stage. Its full run from synthesis was started at the end of this
+record's session and has no figures here.

@@ -109,10 +109,10 @@ Runs
      - not run
      - not measured
    * - Fourth pass (release run, 8cff119)
-     - GDS, sign-off: SIGNOFF_R4
+     - GDS, sign-off OPEN
      - -0.158 (flow extraction)
      - -1.86 (flow extraction)
      - -0.103 in shift (flow extraction)
      - 0
-     - DRC_R4
+     - pass
      - 1,502,452

@@ -9,16 +9,20 @@ checksum found wrong. Seven 512x64 SRAMs hold the sample buffers, the channel
 states and the dump records, with SEC-DED on the last two, memory BIST and
 three scan chains. The chip sits in a 48-pad ring.
 
-![Release run at 1109557, routed](runs/layout_third_pass.png)
+![Release run at 8cff119, routed](runs/layout_fourth_pass.png)
 
-The design is **not signed off**. Two release runs have taken it from a
+The design is **not signed off**. Three release runs have taken it from a
 clean checkout to a GDS with seal ring, bond pads and metal fill and through
-the whole sign-off run in all three modes (runs/09, and runs/11 at commit
-1109557, whose DRC and record checks had not ended when runs/11 was
-written). In the second, global route repairs in two rounds, far repeaters
-stay out of the wrapper fences, and slow-corner setup came to -0.639 ns
-(6 endpoints) from -3.074 ns on the second pass (runs/10); LVS, clocks and
-crossings pass. The misses stand in signoff/pending with their figures.
+the whole sign-off run in all three modes: runs/09, runs/11 and runs/12 (the
+release run at commit 1109557, which ended SIGNOFF OPEN with DRC and LVS
+passing), and a fourth, at commit 8cff119, took the third's ECO database
+through the stages added since (runs/12). There a drivers stage gives the
+outputs that the extracted wires make slow a strong buffer or size, and
+slow-corner setup came to -0.158 ns from -0.639 ns, recovery included;
+antennas went to 0 nets. Its sign-off run ended SIGNOFF OPEN: DRC, LVS,
+antennas, clocks and crossings pass; slack, electrical and the 'tool:'
+routing row are open. The misses stand in signoff/pending
+with their figures.
 
 RTL freeze: the RTL is frozen at commit b4cb455, the last commit that changed
 rtl/. Later RTL changes need a reason from a report, a review or a failing
@@ -28,9 +32,9 @@ test.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| `clk` setup, slow corner | 120 MHz, WNS at least 0 | -0.639 ns, 6 endpoints (release run at 1109557); -3.074 ns on the second pass | sign-off, runs/11 and runs/10 |
-| hold | at least 0 | met in all three modes (second pass and release run at 1109557); the first release run missed by 0.021 ns in `func` and 0.145 ns in `shift` | sign-off, runs/09 to runs/11 |
-| recovery | at least 0 | -0.600 ns, 24 endpoints from the reset synchronizer into the sbuf3 collar (release run at 1109557); -1.248 ns on the second pass | sign-off, runs/11 and runs/10 |
+| `clk` setup, slow corner | 120 MHz, WNS at least 0 | -0.113 ns, 17 endpoints (release run at 8cff119); -0.639 ns at 1109557; -3.074 ns on the second pass | sign-off, runs/12, runs/11, runs/10 |
+| hold | at least 0 | -0.103 ns in `shift` at the fast corner, 18 endpoints, and -0.056 ns at the typical one (release run at 8cff119: drive buffers made front-end word paths faster, and no `shift` round ran after them); met in every mode at 1109557 and on the second pass | sign-off, runs/09 to runs/12 |
+| recovery | at least 0 | -0.158 ns, 8 endpoints from the reset synchronizer into the dump collar, through a buf_1 of the last ECO round (release run at 8cff119); -0.600 ns at 1109557; -1.248 ns on the second pass | sign-off, runs/12, runs/11, runs/10 |
 | placed setup, slow | within 5% of the period | +0.008 ns, ideal clocks | runs/07 |
 | block time | at most 116,000 cycles | 98,834 cycles, worst block of the workload run (six passes, every channel initialized in block 0) | sign-off bench, runs/08 |
 | memory BIST | under 30,000 cycles | 10,251 cycles; passes in netlist simulation | sign-off bench and gatesim, runs/08 |
@@ -41,9 +45,9 @@ test.
 | die and core | from 52% | die 2,963.52 um, core 2,237.76 um (the 52% formula gives the same core at the routed cell area) | runs/08 |
 | scan chains | three, within 10% | 3,527, 3,528 and 3,528 flip-flops, shift simulation passes | `make scan-shift`, runs/07 |
 | global route overflow | none | 0 | runs/08 |
-| power, static IR drop | 3% per rail | 87.7 mW in `func` (release run), static drop 0.91% in `func` (second pass); 117.1 mW, 1.30% in `bist` (second pass) | sign-off, `make power-bist`, runs/10 |
-| DRC, LVS | clean | both pass on the second pass (density and pad exit rules included); LVS passes in the release run at 1109557, whose DRC had not ended at runs/11 | sign-off, runs/10 and runs/11 |
-| antennas | none | 9 nets (release run at 1109557), 12 on the second pass, 114 in the first release run | sign-off, runs/09 to runs/11 |
+| power, static IR drop | 3% per rail | 88.0 mW and 0.92% in `func`, 116.7 mW and 1.30% in `bist` (release run at 8cff119) | sign-off, `make power-bist`, runs/10 to runs/12 |
+| DRC, LVS | clean | both pass in the release run at 8cff119 (DRC in 5,619 s); both pass at 1109557 and on the second pass (density and pad exit rules included) | sign-off, runs/10 to runs/12 |
+| antennas | none | 0 (release run at 8cff119, sign-off's antenna check passes); 9 nets at 1109557, 12 on the second pass | sign-off, runs/09 to runs/12 |
 
 The design is one flat level, so its flat timing is the sign-off timing itself.
 
@@ -52,18 +56,23 @@ The design is one flat level, so its flat timing is the sign-off timing itself.
 Closed: the specification and interface (doc/), the reference model and
 generated cases (model/, tests/cases/), the full RTL at six lanes (frozen),
 the self-checking testbench with ten runs that pass on the RTL and on both
-netlists, the Murphi models, the flow from synthesis to GDS with an ECO stage,
+netlists, the Murphi models, the flow from synthesis to GDS with ECO, drivers and antenna stages,
 the scan shift simulation, the four-state reset simulation and the layout
 checks.
 
-Open, each in signoff/pending: setup and recovery at the slow corner; 37 slew
-and 51 capacitance misses on long nets around the SRAMs; 9 antenna nets; the 26 signal ports, which are the bond pads on
-TopMetal2 (a 'tool:' row: sign-off's routing check counts these port pins as signal routing above
+Open, each in signoff/pending (release run at 8cff119): setup and recovery
+at the slow corner and hold in `shift`; 45 slew and 2 capacitance misses,
+most on one reset-tree net that a buf_1 of the last ECO round drives; the
+26 signal ports, which are the bond pads on TopMetal2 (a 'tool:' row:
+sign-off's routing check counts these port pins as signal routing above
 Metal5, and the layout check's routing-layer item, which reads every signal
-and clock wire and finds none above Metal5, stands in for it);
-and in the layout check, the held capture multiplexer between each SRAM
-output and its register, hold buffers outside two wrapper strips, and the
-SRAM clock pins that the second pass split onto two nets. The cell count is
+and clock wire and finds none above Metal5, stands in for it; sign-off
+1.6d still counted them on the layouts at 1109557 and 8cff119); and in the
+layout check, the held capture multiplexer between each SRAM output and its
+register. A trial in runs/12 closed setup by sizing up the weak repeaters
+as well, and left hold for rounds of its own; another trial with the layer
+RC fitted to the extraction took the extracted TNS at detailed route from
+-125.4 ns to -9.9 ns. Neither is in the flow yet. The cell count is
 2.6 times the plan. The worst measured block has six passes; a block with a
 seventh pass and initialization on every channel is budgeted in the
 specification at about 115,059 cycles but has no figure of its own yet.
@@ -78,8 +87,9 @@ It runs the reference model's own tests, the sign-off command's lock, design,
 bench, coverage and mutants checks, the flow through placement, the floorplan
 and scan check, the early sign-off run on the placed database, the scan shift
 simulation and a short four-state reset simulation. CI calls it through
-`.ci/run`, with the function checks and the flow side by side (about 14 minutes on a
-clean clone of commit 1109557).
+`.ci/run`, with the function checks and the flow side by side (about 17 minutes on a
+clean clone of commit a99f2b3, with an empty home folder and a sign-off run
+sharing the machine).
 
 Other targets:
 
@@ -91,7 +101,7 @@ Other targets:
 | `make model` | the Murphi models (outside CI, needs the Debian package `rumur`) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make cts`, `grt`, `route`, `eco`, `drivers`, `eco-final`, `antennas`, `finish`, `gds`, `final` | back-end stages to 6_final.odb and 6_final.gds: after three ECO rounds on the routed database, `drivers` gives each output over 1.5 ns of slew or 0.30 pF at the slow corner a strong buffer or size, `eco-final` repairs once more in `func`, and `antennas` puts diodes beside the gates still over the antenna ratio |
-| `make signoff` | every stage to GDS, the whole sign-off run and the own checks below (184 minutes on eight threads in the release run, outside CI); `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
+| `make signoff` | every stage to GDS, the whole sign-off run and the own checks below (outside CI; on eight threads the release run at 1109557 took 164 minutes to GDS and 130 more for the sign-off run and the own checks, and the stages added at 8cff119 took 73 minutes on its ECO database); `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
 | `make scan-shift`, `scan-shift-final` | shift patterns through every chain of the placed or final netlist (Icarus) |
 | `make xprop` | four-state reset simulation of the RTL: no output unknown after reset (Icarus) |
 | `make check-layout` | the floorplan and scan targets on a routed database and its GDS |
