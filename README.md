@@ -11,12 +11,12 @@ three scan chains. The chip sits in a 48-pad ring.
 
 ![Release run at 8cff119, routed](runs/layout_fourth_pass.png)
 
-The design is **not signed off**. Three release runs have taken it from a
+The design is **not signed off**. Two release runs have taken it from a
 clean checkout to a GDS with seal ring, bond pads and metal fill and through
-the whole sign-off run in all three modes: runs/09, runs/11 and runs/12 (the
-release run at commit 1109557, which ended SIGNOFF OPEN with DRC and LVS
-passing), and a fourth, at commit 8cff119, took the third's ECO database
-through the stages added since (runs/12). There a drivers stage gives the
+the whole sign-off run in all three modes: runs/09, and the run at commit
+1109557 (runs/11 and runs/12), which ended SIGNOFF OPEN with DRC and LVS
+passing. A third, at commit 8cff119, took that run's ECO database through
+the stages added since and through the whole sign-off run (runs/12). There a drivers stage gives the
 outputs that the extracted wires make slow a strong buffer or size, and
 slow-corner setup came to -0.158 ns from -0.639 ns, recovery included;
 antennas went to 0 nets. Its sign-off run ended SIGNOFF OPEN: DRC, LVS,
