@@ -4,10 +4,10 @@
 # group of its cell, and the nets with new diodes are routed again, with
 # every other wire kept; up to three passes, while nets stay over the
 # ratio. The router's own repair (repair_antennas) legalizes its diodes
-# outside any group, so a diode for a gate inside a wrapper fence found no
-# site: after the drivers stage of the release run at commit f171f39 it
-# stopped with DPL-0036 on 16 of 161 diodes, also with decap cells cleared
-# 80 um around each gate. Here every decap cell is taken out before the
+# outside any fence group: after the drivers stage of the release run at
+# commit f171f39 it stopped with DPL-0036, no site for 15 or 16 of its 161
+# diodes, also with decap cells cleared 80 um around each gate (at commit
+# c0cc3d9 such failures were on gates inside the wrapper fences). Here every decap cell is taken out before the
 # diodes are legalized and put back after, since decap cells carry no
 # signal wire.
 
@@ -19,7 +19,7 @@ set reports $::env(FLOW_REPORTS)
 set input $::env(ANTENNAS_INPUT)
 set output $::env(ANTENNAS_OUTPUT)
 read_db $out/$input.odb
-source $platform/setRC.tcl
+load_rc
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

@@ -5,7 +5,7 @@ source flow/fences.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
 read_db $out/4_place.odb
-source $platform/setRC.tcl
+load_rc
 set_dont_use $dont_use
 set ::sta_recovery_removal_checks_enabled 1
 read_sdc flow/constraints/func.sdc

@@ -11,7 +11,7 @@ set mode $::env(ECO_MODE)
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 read_db $out/$input.odb
-source $platform/setRC.tcl
+load_rc
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -56,7 +56,11 @@ remove_fillers
 # The shift round repairs hold alone. There the fe_clk and spi_sck
 # branches carry the scan clock, and their crossings into clk are timed.
 global_route -start_incremental
-if {$mode eq "func"} {
+# With ECO_SETUP=0 a func round repairs hold alone: after the drivers
+# stage, repair_design's fanout repair put back buf_1 repeaters on routed
+# nets that they could not drive (release run at commit 8cff119).
+set repair_setup [expr {[info exists ::env(ECO_SETUP)] ? $::env(ECO_SETUP) : 1}]
+if {$mode eq "func" && $repair_setup} {
   unset_case_analysis [get_ports scan_mode]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_mode]

@@ -16,7 +16,7 @@ link_design kankan_corr
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
-source $platform/setRC.tcl
+load_rc
 set_dont_use $dont_use
 
 # Remove the mapper's buffers
@@ -54,25 +54,32 @@ set growth 1.15
 set target 0.52
 set corner_size 300.0
 
-# Size the core and the die
-# The core is the square that holds the cells, grown, and the macros at the
-# target utilization, plus the reserved corner. Its side is a whole number
-# of 30.24 um steps, which fit both the 0.48 um site and the 3.78 um row.
-# Each side of the ring holds 140 um for the seal ring and the bond pad
-# (65 um to the die edge, the 70 um pad and its neck's 5 um over the gap),
-# the 180 um I/O cell and 42.88 um for the core ring and the pad pins'
-# escape, so the core starts at 362.88 um.
-set step 30.24
-set needed [expr {sqrt(($cell_area * $growth + $macro_area) / $target + $corner_size * $corner_size)}]
-set core_side [expr {ceil($needed / $step) * $step}]
+# Set the core and the die
+# The outline is fixed at RTL freeze: the 2,963.52 um die that 52% gave then
+# is the specification's goal. Each side of the ring holds 140 um for the
+# seal ring and the bond pad (65 um to the die edge, the 70 um pad and its
+# neck's 5 um over the gap), the 180 um I/O cell and 42.88 um for the core
+# ring and the pad pins' escape, so the core starts at 362.88 um.
+set die_side 2963.52
 set core_offset 362.88
-set die_side [expr {2 * $core_offset + $core_side}]
+set core_side [expr {$die_side - 2 * $core_offset}]
 set core_top [expr {$core_offset + $core_side}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_side $die_side] \
   -core_area [list $core_offset $core_offset $core_top $core_top]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f um square, core %.2f um square" \
   $cell_area $macro_area $die_side $core_side]
+
+# Check the utilization that the outline gives
+# The cells grow by the clock tree and repair, and the core less the
+# reserved corner must hold them and the macros at the target or below.
+set free_area [expr {$core_side * $core_side - $corner_size * $corner_size}]
+set utilization [expr {($cell_area * $growth + $macro_area) / $free_area}]
+puts [format "floorplan: utilization %.1f%% of the core less the reserved corner, with cells grown by %.2f (target %.0f%%)" \
+  [expr {100 * $utilization}] $growth [expr {100 * $target}]]
+if {$utilization > $target} {
+  error "floorplan: the fixed outline gives [format %.1f [expr {100 * $utilization}]]% utilization, over the target"
+}
 
 # Lay tracks on the cells' grid
 # The tech LEF's pitches fit the 0.48 um site and the 3.78 um row, and the

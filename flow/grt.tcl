@@ -5,7 +5,7 @@ source flow/fences.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
 read_db $out/5_cts.odb
-source $platform/setRC.tcl
+load_rc
 set_dont_use $dont_use
 set ::clock_tree_built 1
 set ::sta_recovery_removal_checks_enabled 1

@@ -3,7 +3,7 @@
 source flow/platform.tcl
 set out $::env(FLOW_OUT)
 read_db $out/2_floorplan.odb
-source $platform/setRC.tcl
+load_rc
 set_dont_use $dont_use
 
 # Connect cells and macros to the core supply

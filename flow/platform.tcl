@@ -34,3 +34,16 @@ read_liberty -corner fast [lindex $sram_libs 1]
 
 # Keep pads, clock gates and the cells that the kit bars out of repair
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# Set the wire parasitics that estimates use
+# The kit flow's figures, correlated on small designs, give Metal5 half the
+# capacitance that the kit's extraction finds on this design's routes
+# (0.086 against 0.176 fF/um), so nets that cross the die on Metal5 around
+# the SRAMs read two thirds of their extracted load (runs/12). The figures
+# fitted to the extraction (flow/layer_rc.tcl) replace them on Metal2 to
+# Metal5 and for the wire estimates of placement.
+proc load_rc {} {
+  global platform
+  uplevel #0 [list source $platform/setRC.tcl]
+  uplevel #0 [list source flow/layer_rc.tcl]
+}

@@ -4,7 +4,7 @@ source flow/platform.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
 read_db $out/5_grt.odb
-source $platform/setRC.tcl
+load_rc
 set_dont_use $dont_use
 set block [ord::get_db_block]
 

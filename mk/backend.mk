@@ -36,16 +36,19 @@ eco: route
 # Strong drivers on the nets that the extracted wires make slow
 DRIVERS_SLEW ?= 1.5
 DRIVERS_CAP ?= 0.30
+DRIVERS_WEAK_SLEW ?= 0.6
+DRIVERS_WEAK_SLACK ?= 0.5
 drivers: eco
-	$(call run_stage,drivers,$(DRIVERS_INPUTS),$(FLOW_DIR)/5_drivers.odb,DRIVERS_INPUT=5_eco DRIVERS_OUTPUT=5_drivers DRIVERS_SLEW=$(DRIVERS_SLEW) DRIVERS_CAP=$(DRIVERS_CAP) $(OPENROAD) flow/drivers.tcl)
+	$(call run_stage,drivers,$(DRIVERS_INPUTS),$(FLOW_DIR)/5_drivers.odb,DRIVERS_INPUT=5_eco DRIVERS_OUTPUT=5_drivers DRIVERS_SLEW=$(DRIVERS_SLEW) DRIVERS_CAP=$(DRIVERS_CAP) DRIVERS_WEAK_SLEW=$(DRIVERS_WEAK_SLEW) DRIVERS_WEAK_SLACK=$(DRIVERS_WEAK_SLACK) $(OPENROAD) flow/drivers.tcl)
 
-# A last func round
+# Hold rounds after the drivers: func with hold repair alone, then shift
+ECO_HOLD_ROUND = ECO_SETUP=0 $(call ECO_ROUND,$(1),$(2),$(3),$(4))
 eco-final: drivers
-	$(call run_stage,eco_final,$(ECO_FINAL_INPUTS),$(FLOW_DIR)/5_eco_4.odb,$(call ECO_ROUND,func,5_drivers,5_eco_4,0))
+	$(call run_stage,eco_final,$(ECO_FINAL_INPUTS),$(FLOW_DIR)/5_eco_5.odb,$(call ECO_HOLD_ROUND,func,5_drivers,5_eco_4,0) && $(call ECO_ROUND,shift,5_eco_4,5_eco_5,0))
 
 # Antenna diodes in the wrappers' fence groups
 antennas: eco-final
-	$(call run_stage,antennas,$(ANTENNAS_INPUTS),$(FLOW_DIR)/5_eco_final.odb,ANTENNAS_INPUT=5_eco_4 ANTENNAS_OUTPUT=5_eco_final $(OPENROAD) flow/antennas.tcl)
+	$(call run_stage,antennas,$(ANTENNAS_INPUTS),$(FLOW_DIR)/5_eco_final.odb,ANTENNAS_INPUT=5_eco_5 ANTENNAS_OUTPUT=5_eco_final $(OPENROAD) flow/antennas.tcl)
 
 finish: antennas
 	$(call run_stage,finish,$(FINISH_INPUTS),$(FLOW_DIR)/6_final.odb,$(OPENROAD) flow/finish.tcl)

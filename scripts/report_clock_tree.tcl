@@ -77,7 +77,7 @@ proc report_clock_tree {clocks file} {
 if {[info exists ::env(CLOCK_TREE_ODB)]} {
   source flow/platform.tcl
   read_db $::env(CLOCK_TREE_ODB)
-  source $platform/setRC.tcl
+  load_rc
   set ::clock_tree_built 1
   read_sdc flow/constraints/func.sdc
   set_propagated_clock [all_clocks]
