@@ -125,3 +125,38 @@ proc build_reset_trees {fanout cells} {
     incr index
   }
 }
+
+# Size the reset tree buffers to their loads and keep repair off them
+# Later repair rebuilt the trees: fanout repair hung 24 loads of one tree
+# on a buf_1 (0.60 pF, 3.7 ns of slew) in the last ECO round of the release
+# run at commit 8cff119, which missed recovery. Each tree buffer takes the
+# smallest size whose output slew at the slow corner is within the bound
+# on the current parasitics, and the buffers and their nets are then
+# marked dont_touch, so that repair neither resizes nor rebuffers them.
+proc size_reset_trees {slew} {
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set cells [get_cells -quiet reset_tree_*]
+  if {![llength $cells]} {
+    error "tree: no reset tree buffer to size"
+  }
+  unset_dont_touch $cells
+  unset_dont_touch [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]
+  set resized 0
+  set over 0
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    set pin [get_pins $name/X]
+    set index [lsearch $sizes [get_property $cell ref_name]]
+    while {[get_property $pin slew_max] > $slew && $index >= 0 && $index < [llength $sizes] - 1} {
+      incr index
+      replace_cell $name [lindex $sizes $index]
+      incr resized
+    }
+    if {[get_property $pin slew_max] > $slew} {
+      incr over
+    }
+  }
+  set_dont_touch $cells
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]
+  puts "tree: [llength $cells] reset tree buffers, $resized size steps, $over still over $slew ns"
+}

@@ -2,6 +2,7 @@
 
 source flow/platform.tcl
 source flow/fences.tcl
+source flow/buffer_tree.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
 read_db $out/5_cts.odb
@@ -10,6 +11,7 @@ set_dont_use $dont_use
 set ::clock_tree_built 1
 set ::sta_recovery_removal_checks_enabled 1
 read_sdc flow/constraints/func.sdc
+set_repair_bounds
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -93,9 +95,10 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $reports
 # went from -0.505 ns after the first round to -0.025 ns after the second,
 # with the fence rule that keeps far repeaters out of the wrapper groups.
 estimate_parasitics -global_routing
+size_reset_trees 0.5
 foreach {round margin} {1 0.3 2 0.2} {
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $repair_wire_length
   repair_timing -setup -setup_margin $margin -repair_tns 100
   repair_timing -hold -hold_margin 0.05
   join_fences

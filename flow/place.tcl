@@ -11,6 +11,7 @@ load_rc
 set_dont_use $dont_use
 set ::sta_recovery_removal_checks_enabled 1
 read_sdc flow/constraints/func.sdc
+set_repair_bounds
 set block [ord::get_db_block]
 
 # Free scan_en in the flow
@@ -60,8 +61,9 @@ build_reset_trees 8 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # The scan_mode net is freed for repair alone. Its 225 loads are the reset
 # bypass gates, which case analysis otherwise hides from repair.
 estimate_parasitics -placement
+size_reset_trees 0.5
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $repair_wire_length
 set_case_analysis 0 [get_ports scan_mode]
 
 # Repair setup at the slow corner

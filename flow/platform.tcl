@@ -33,7 +33,24 @@ foreach lib {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C} {
 read_liberty -corner fast [lindex $sram_libs 1]
 
 # Keep pads, clock gates and the cells that the kit bars out of repair
-set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+# buf_1 is kept out too: the repairs chose it for fanout and long nets,
+# where on the routed wires it drove up to 0.60 pF with 3.7 ns of slew
+# (release run at commit 8cff119).
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_buf_1}
+
+# Set the bounds that repair works to before routing
+# Liberty allows 2.5 ns of slew at the slow corner, and nets that repair
+# left near it were the worst stages after routing, where detours and the
+# extraction added up to 60% to their load. Repair before routing holds
+# every net to 0.75 ns, which a size-1 gate meets up to 0.11 pF, about
+# 500 um of wire at the fitted 0.17 fF/um. Wires longer than 1,000 um
+# (0.17 pF of their own, over half of the 0.3 pF output limit of the
+# smaller cells) are buffered.
+set repair_slew 0.75
+set repair_wire_length 1000
+proc set_repair_bounds {} {
+  set_max_transition $::repair_slew [current_design]
+}
 
 # Set the wire parasitics that estimates use
 # The kit flow's figures, correlated on small designs, give Metal5 half the
