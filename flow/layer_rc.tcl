@@ -3,13 +3,25 @@
 # nominal SPEF; do not edit by hand. Capacitance in pF and resistance
 # in kohm, per um of wire on each layer, coupling included.
 # 27557 nets of 50 um or more; median capacitance error 8.8%.
-set_layer_rc -layer Metal2 -resistance 4.38839e-04 -capacitance 1.63219e-04
-set_layer_rc -layer Metal3 -resistance 4.40888e-04 -capacitance 1.80199e-04
-set_layer_rc -layer Metal4 -resistance 4.35898e-04 -capacitance 1.70389e-04
-set_layer_rc -layer Metal5 -resistance 4.40542e-04 -capacitance 1.76124e-04
-set_layer_rc -via Via1 -resistance 2.00852e-02
-set_layer_rc -via Via2 -resistance 2.00852e-02
-set_layer_rc -via Via3 -resistance 2.00852e-02
-set_layer_rc -via Via4 -resistance 2.00852e-02
-set_wire_rc -signal -resistance 4.39159e-04 -capacitance 1.72743e-04
-set_wire_rc -clock -resistance 4.39159e-04 -capacitance 1.72743e-04
+# slow corner: capacitance 1.12 times nominal, as flow/extract.tcl writes it
+set_layer_rc -corner slow -layer Metal2 -resistance 4.38839e-04 -capacitance 1.82805e-04
+set_layer_rc -corner slow -layer Metal3 -resistance 4.40888e-04 -capacitance 2.01822e-04
+set_layer_rc -corner slow -layer Metal4 -resistance 4.35898e-04 -capacitance 1.90836e-04
+set_layer_rc -corner slow -layer Metal5 -resistance 4.40542e-04 -capacitance 1.97259e-04
+set_layer_rc -corner slow -via Via1 -resistance 2.00852e-02
+set_layer_rc -corner slow -via Via2 -resistance 2.00852e-02
+set_layer_rc -corner slow -via Via3 -resistance 2.00852e-02
+set_layer_rc -corner slow -via Via4 -resistance 2.00852e-02
+set_wire_rc -corner slow -signal -resistance 4.39159e-04 -capacitance 1.93472e-04
+set_wire_rc -corner slow -clock -resistance 4.39159e-04 -capacitance 1.93472e-04
+# fast corner: capacitance 0.88 times nominal, as flow/extract.tcl writes it
+set_layer_rc -corner fast -layer Metal2 -resistance 4.38839e-04 -capacitance 1.43632e-04
+set_layer_rc -corner fast -layer Metal3 -resistance 4.40888e-04 -capacitance 1.58575e-04
+set_layer_rc -corner fast -layer Metal4 -resistance 4.35898e-04 -capacitance 1.49943e-04
+set_layer_rc -corner fast -layer Metal5 -resistance 4.40542e-04 -capacitance 1.54989e-04
+set_layer_rc -corner fast -via Via1 -resistance 2.00852e-02
+set_layer_rc -corner fast -via Via2 -resistance 2.00852e-02
+set_layer_rc -corner fast -via Via3 -resistance 2.00852e-02
+set_layer_rc -corner fast -via Via4 -resistance 2.00852e-02
+set_wire_rc -corner fast -signal -resistance 4.39159e-04 -capacitance 1.52014e-04
+set_wire_rc -corner fast -clock -resistance 4.39159e-04 -capacitance 1.52014e-04

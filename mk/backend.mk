@@ -12,12 +12,13 @@ ROUTE_INPUTS = $(FLOW_DIR)/grt.stamp flow/route.tcl flow/platform.tcl
 ECO_INPUTS = $(FLOW_DIR)/route.stamp flow/eco.tcl flow/extract.tcl flow/platform.tcl flow/fences.tcl $(SDC_FILES)
 DRIVERS_INPUTS = $(FLOW_DIR)/eco.stamp flow/drivers.tcl flow/eco_route.tcl flow/extract.tcl flow/platform.tcl \
 	flow/fences.tcl $(SDC_FILES)
-ECO_FINAL_INPUTS = $(FLOW_DIR)/drivers.stamp flow/eco.tcl flow/extract.tcl flow/platform.tcl flow/fences.tcl $(SDC_FILES)
-ANTENNAS_INPUTS = $(FLOW_DIR)/eco_final.stamp flow/antennas.tcl flow/eco_route.tcl flow/platform.tcl flow/fences.tcl
-FINISH_INPUTS = $(FLOW_DIR)/antennas.stamp flow/finish.tcl flow/extract.tcl flow/platform.tcl $(SDC_FILES)
+MODES_INPUTS = $(FLOW_DIR)/drivers.stamp flow/close_modes.py flow/mode_timing.tcl flow/eco.tcl flow/extract.tcl \
+	flow/platform.tcl flow/fences.tcl $(SDC_FILES)
+ANTENNAS_INPUTS = $(FLOW_DIR)/modes.stamp flow/antennas.tcl flow/eco_route.tcl flow/platform.tcl flow/fences.tcl
+FINISH_INPUTS = $(FLOW_DIR)/antennas.stamp flow/finish.tcl flow/extract.tcl flow/platform.tcl flow/close_modes.py flow/mode_timing.tcl $(SDC_FILES)
 GDS_INPUTS = $(FLOW_DIR)/finish.stamp flow/gds.py flow/fill.py
 
-.PHONY: cts grt route eco drivers eco-final antennas finish gds final
+.PHONY: cts grt route eco drivers modes antennas finish gds final
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(FLOW_DIR)/5_cts.odb,$(OPENROAD) flow/cts.tcl)
@@ -41,17 +42,20 @@ DRIVERS_WEAK_SLACK ?= 0.5
 drivers: eco
 	$(call run_stage,drivers,$(DRIVERS_INPUTS),$(FLOW_DIR)/5_drivers.odb,DRIVERS_INPUT=5_eco DRIVERS_OUTPUT=5_drivers DRIVERS_SLEW=$(DRIVERS_SLEW) DRIVERS_CAP=$(DRIVERS_CAP) DRIVERS_WEAK_SLEW=$(DRIVERS_WEAK_SLEW) DRIVERS_WEAK_SLACK=$(DRIVERS_WEAK_SLACK) $(OPENROAD) flow/drivers.tcl)
 
-# Hold rounds after the drivers: func with hold repair alone, then shift
-ECO_HOLD_ROUND = ECO_SETUP=0 $(call ECO_ROUND,$(1),$(2),$(3),$(4))
-eco-final: drivers
-	$(call run_stage,eco_final,$(ECO_FINAL_INPUTS),$(FLOW_DIR)/5_eco_5.odb,$(call ECO_HOLD_ROUND,func,5_drivers,5_eco_4,0) && $(call ECO_ROUND,shift,5_eco_4,5_eco_5,0))
+# Rounds until every mode is clean at both corners
+# Each round repairs the mode that fails (setup in func first, then hold
+# in func, bist and shift), and all three modes are timed again on the
+# round's extraction before the next.
+MODES_ROUNDS ?= 4
+modes: drivers
+	$(call run_stage,modes,$(MODES_INPUTS),$(FLOW_DIR)/5_modes.odb,$(PYTHON_EXE) flow/close_modes.py 5_drivers 5_modes $(MODES_ROUNDS))
 
 # Antenna diodes in the wrappers' fence groups
-antennas: eco-final
-	$(call run_stage,antennas,$(ANTENNAS_INPUTS),$(FLOW_DIR)/5_eco_final.odb,ANTENNAS_INPUT=5_eco_5 ANTENNAS_OUTPUT=5_eco_final $(OPENROAD) flow/antennas.tcl)
+antennas: modes
+	$(call run_stage,antennas,$(ANTENNAS_INPUTS),$(FLOW_DIR)/5_eco_final.odb,ANTENNAS_INPUT=5_modes ANTENNAS_OUTPUT=5_eco_final $(OPENROAD) flow/antennas.tcl)
 
 finish: antennas
-	$(call run_stage,finish,$(FINISH_INPUTS),$(FLOW_DIR)/6_final.odb,$(OPENROAD) flow/finish.tcl)
+	$(call run_stage,finish,$(FINISH_INPUTS),$(FLOW_DIR)/6_final.odb,$(OPENROAD) flow/finish.tcl && $(PYTHON_EXE) flow/close_modes.py --report 6_final)
 
 gds: finish
 	$(call run_stage,gds,$(GDS_INPUTS),$(FLOW_DIR)/6_final.gds,$(PYTHON_EXE) flow/gds.py)

@@ -6,8 +6,9 @@ each signal net's routed length on Metal2 to Metal5 and its vias, and fits
 the capacitance and resistance per micron of each layer (and per via) by
 least squares over the nets of at least MIN_LENGTH um (capacitance by
 layer alone, since the estimator takes none per via). Writes the fitted
-values as set_layer_rc and set_wire_rc commands, and prints the fit's
-spread.
+values as set_layer_rc and set_wire_rc commands for the slow and fast
+corners, with the capacitance scaled as the flow's extraction scales it
+for each corner, and prints the fit's spread.
 
     python3 scripts/fit_layer_rc.py ROUTED.def NOMINAL.spef OUTPUT.tcl RUN_NAME
 """
@@ -19,6 +20,7 @@ import sys
 import numpy
 
 LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+CORNER_SCALES = {"slow": 1.12, "fast": 0.88}
 MIN_LENGTH = 50.0
 
 
@@ -194,15 +196,18 @@ def main():
         f"# {len(rows)} nets of {MIN_LENGTH:.0f} um or more; median capacitance error "
         f"{100 * numpy.median(cap_error):.1f}%.",
     ]
-    for index, layer in enumerate(LAYERS):
-        lines.append(f"set_layer_rc -layer {layer} -resistance {res[index] / 1000:.5e} "
-                     f"-capacitance {cap[index]:.5e}")
-    for via in ["Via1", "Via2", "Via3", "Via4"]:
-        lines.append(f"set_layer_rc -via {via} -resistance {res[len(LAYERS)] / 1000:.5e}")
     wire_r = float(share @ res[:len(LAYERS)]) / 1000
     wire_c = float(share @ cap[:len(LAYERS)])
-    lines.append(f"set_wire_rc -signal -resistance {wire_r:.5e} -capacitance {wire_c:.5e}")
-    lines.append(f"set_wire_rc -clock -resistance {wire_r:.5e} -capacitance {wire_c:.5e}")
+    for corner, scale in CORNER_SCALES.items():
+        lines.append(f"# {corner} corner: capacitance {scale} times nominal, as flow/extract.tcl writes it")
+        for index, layer in enumerate(LAYERS):
+            lines.append(f"set_layer_rc -corner {corner} -layer {layer} -resistance {res[index] / 1000:.5e} "
+                         f"-capacitance {scale * cap[index]:.5e}")
+        for via in ["Via1", "Via2", "Via3", "Via4"]:
+            lines.append(f"set_layer_rc -corner {corner} -via {via} -resistance {res[len(LAYERS)] / 1000:.5e}")
+        for kind in ("signal", "clock"):
+            lines.append(f"set_wire_rc -corner {corner} -{kind} -resistance {wire_r:.5e} "
+                         f"-capacitance {scale * wire_c:.5e}")
     with open(output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -1,0 +1,141 @@
+"""Closing rounds of kankan_corr in every mode."""
+
+import os
+import shutil
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+MODES = ["func", "shift", "bist"]
+OUT = os.environ["FLOW_OUT"]
+REPORTS = os.environ["FLOW_REPORTS"]
+THREADS = int(os.environ["FLOW_THREADS"])
+
+
+def openroad(script, env, log, threads):
+    """Run one OpenROAD session and stop the stage when it fails."""
+    command = ["openroad", "-no_init", "-exit", "-threads", str(threads), script]
+    with open(log, "w") as handle:
+        result = subprocess.run(command, env={**os.environ, **env}, stdout=handle, stderr=subprocess.STDOUT)
+    if result.returncode:
+        sys.exit(f"modes: {script} failed, see {log}")
+
+
+def extract(name):
+    """Extract a database in a session of its own."""
+    print(f"modes: extracting {name}", flush=True)
+    openroad("flow/extract.tcl", {"EXTRACT_ODB": f"{OUT}/{name}.odb", "EXTRACT_SPEF": f"{OUT}/{name}"},
+             f"{REPORTS}/{name}_extract.log", THREADS)
+
+
+def read_report(path):
+    """Read a mode_timing report into a dict of figures."""
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 2:
+                sys.exit(f"modes: unreadable line in {path}: {line.strip()}")
+            figures[fields[0]] = fields[1]
+    for key in ("mode", "setup_slow_ns", "hold_fast_ns", "recovery_slow_ns", "removal_fast_ns", "electrical_slow"):
+        if key not in figures:
+            sys.exit(f"modes: {path} has no {key}")
+    return figures
+
+
+def time_modes(name):
+    """Time the three modes of a database side by side and return their figures."""
+    threads = max(1, THREADS // len(MODES))
+
+    def one(mode):
+        report = f"{REPORTS}/{name}_{mode}_timing.txt"
+        openroad("flow/mode_timing.tcl", {"TIMING_ODB": f"{OUT}/{name}.odb", "TIMING_SPEF": f"{OUT}/{name}",
+                                          "TIMING_MODE": mode, "TIMING_REPORT": report},
+                 f"{REPORTS}/{name}_{mode}_timing.log", threads)
+        return read_report(report)
+
+    with ThreadPoolExecutor(len(MODES)) as pool:
+        return dict(zip(MODES, pool.map(one, MODES)))
+
+
+def misses(figures):
+    """List the failing checks of each mode as (mode, check)."""
+    failing = []
+    for mode, values in figures.items():
+        for key, value in values.items():
+            if key.endswith("_ns") and value != "none" and float(value) < 0:
+                failing.append((mode, key))
+        if int(values["electrical_slow"]) or int(values["electrical_fast"]):
+            failing.append((mode, "electrical"))
+    return failing
+
+
+def next_round(failing):
+    """Choose the mode and kind of the next round, or None when all is clean."""
+    late = [mode for mode, key in failing if key.startswith(("setup", "recovery", "electrical"))]
+    if any(mode in ("func", "bist") for mode in late):
+        return "func", 1
+    for mode in MODES:
+        if any(m == mode and key.startswith(("hold", "removal")) for m, key in failing):
+            return mode, 0
+    return None
+
+
+def report(name):
+    """Time the three modes of a database already extracted, for the record."""
+    figures = time_modes(name)
+    failing = misses(figures)
+    with open(f"{REPORTS}/{name}_modes.txt", "w") as handle:
+        for mode in MODES:
+            handle.write(" ".join([mode] + [f"{key}={value}" for key, value in figures[mode].items() if key != "mode"]) + "\n")
+        handle.write(f"failing {len(failing)} {' '.join(f'{mode}:{key}' for mode, key in sorted(failing))}\n")
+    print(open(f"{REPORTS}/{name}_modes.txt").read(), flush=True)
+
+
+def main():
+    if sys.argv[1] == "--report":
+        report(sys.argv[2])
+        return
+    source, output, rounds = sys.argv[1], sys.argv[2], int(sys.argv[3])
+    extract(source)
+    current = source
+    history = []
+    tried = set()
+    for number in range(rounds + 1):
+        figures = time_modes(current)
+        failing = misses(figures)
+        history.append((current, figures, failing))
+        print(f"modes: {current}: {len(failing)} failing checks {sorted(failing)}", flush=True)
+        action = next_round(failing)
+        if action is None or number == rounds:
+            break
+        # Stop when the same round on the same misses would only repeat itself
+        key = (action, tuple(sorted(failing)))
+        if key in tried:
+            print(f"modes: a {action[0]} round changed none of the failing checks, stopping", flush=True)
+            break
+        tried.add(key)
+        mode, setup = action
+        name = f"5_modes_{number + 1}"
+        print(f"modes: round {number + 1} in {mode}, {'setup and hold' if setup else 'hold alone'}, {current} to {name}",
+              flush=True)
+        openroad("flow/eco.tcl", {"ECO_MODE": mode, "ECO_INPUT": current, "ECO_OUTPUT": name, "ECO_ANTENNAS": "0",
+                                  "ECO_SETUP": str(setup)}, f"{REPORTS}/{name}.log", THREADS)
+        current = name
+
+    # Keep the last database and its extraction under the stage's name
+    for suffix in (".odb", "_slow.spef", "_fast.spef", ".spef"):
+        shutil.copyfile(f"{OUT}/{current}{suffix}", f"{OUT}/{output}{suffix}")
+    with open(f"{REPORTS}/modes_summary.txt", "w") as handle:
+        for name, figures, failing in history:
+            for mode in MODES:
+                values = figures[mode]
+                handle.write(" ".join([name, mode] + [f"{key}={value}" for key, value in values.items() if key != "mode"]) + "\n")
+            handle.write(f"{name} failing {len(failing)}\n")
+    print(open(f"{REPORTS}/modes_summary.txt").read(), flush=True)
+    last_failing = history[-1][2]
+    print(f"modes: {output} from {current}, {len(last_failing)} failing checks left", flush=True)
+
+
+if __name__ == "__main__":
+    main()
