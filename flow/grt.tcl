@@ -96,6 +96,7 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $reports
 # with the fence rule that keeps far repeaters out of the wrapper groups.
 estimate_parasitics -global_routing
 size_reset_trees 0.5
+estimate_parasitics -global_routing
 foreach {round margin} {1 0.3 2 0.2} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $repair_wire_length

@@ -62,6 +62,7 @@ build_reset_trees 8 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # bypass gates, which case analysis otherwise hides from repair.
 estimate_parasitics -placement
 size_reset_trees 0.5
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $repair_wire_length
 set_case_analysis 0 [get_ports scan_mode]

@@ -43,9 +43,9 @@ set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_d
 # left near it were the worst stages after routing, where detours and the
 # extraction added up to 60% to their load. Repair before routing holds
 # every net to 0.75 ns, which a size-1 gate meets up to 0.11 pF, about
-# 500 um of wire at the fitted 0.17 fF/um. Wires longer than 1,000 um
-# (0.17 pF of their own, over half of the 0.3 pF output limit of the
-# smaller cells) are buffered.
+# 500 um of wire at the slow corner's fitted 0.19 fF/um. Wires longer than
+# 1,000 um are buffered: that is the wire a buf_2, the weakest repair
+# buffer, drives within the slew bound (0.22 pF with its pins).
 set repair_slew 0.75
 set repair_wire_length 1000
 proc set_repair_bounds {} {
