@@ -1,7 +1,6 @@
-# Timing and electrical ECO of kankan_corr on the routed database
+# Timing and electrical ECO round of kankan_corr on the routed database
 # One round reads ECO_INPUT, repairs in the mode ECO_MODE and writes
-# ECO_OUTPUT. The stage runs a func round, a shift round for the hold of
-# the test clock's crossings, and a second func round.
+# ECO_OUTPUT. The modes stage (flow/close_modes.py) chooses the rounds.
 
 source flow/platform.tcl
 source flow/macro_tracks.tcl

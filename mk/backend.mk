@@ -9,8 +9,7 @@ SDC_FILES = $(wildcard flow/constraints/*.sdc)
 CTS_INPUTS = $(FLOW_DIR)/place.stamp flow/cts.tcl flow/platform.tcl flow/fences.tcl scripts/report_clock_tree.tcl $(SDC_FILES)
 GRT_INPUTS = $(FLOW_DIR)/cts.stamp flow/grt.tcl flow/macro_tracks.tcl flow/platform.tcl flow/fences.tcl flow/buffer_tree.tcl $(SDC_FILES)
 ROUTE_INPUTS = $(FLOW_DIR)/grt.stamp flow/route.tcl flow/platform.tcl
-ECO_INPUTS = $(FLOW_DIR)/route.stamp flow/eco.tcl flow/macro_tracks.tcl flow/extract.tcl flow/platform.tcl flow/fences.tcl $(SDC_FILES)
-DRIVERS_INPUTS = $(FLOW_DIR)/eco.stamp flow/drivers.tcl flow/macro_tracks.tcl flow/eco_route.tcl flow/extract.tcl flow/platform.tcl \
+DRIVERS_INPUTS = $(FLOW_DIR)/route.stamp flow/drivers.tcl flow/macro_tracks.tcl flow/eco_route.tcl flow/extract.tcl flow/platform.tcl \
 	flow/fences.tcl $(SDC_FILES)
 MODES_INPUTS = $(FLOW_DIR)/drivers.stamp flow/close_modes.py flow/macro_tracks.tcl flow/mode_timing.tcl flow/eco.tcl flow/extract.tcl \
 	flow/platform.tcl flow/fences.tcl $(SDC_FILES)
@@ -18,7 +17,7 @@ ANTENNAS_INPUTS = $(FLOW_DIR)/modes.stamp flow/antennas.tcl flow/macro_tracks.tc
 FINISH_INPUTS = $(FLOW_DIR)/antennas.stamp flow/finish.tcl flow/extract.tcl flow/platform.tcl flow/close_modes.py flow/mode_timing.tcl $(SDC_FILES)
 GDS_INPUTS = $(FLOW_DIR)/finish.stamp flow/gds.py flow/fill.py
 
-.PHONY: cts grt route eco drivers modes antennas finish gds final
+.PHONY: cts grt route drivers modes antennas finish gds final
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(FLOW_DIR)/5_cts.odb,$(OPENROAD) flow/cts.tcl)
@@ -29,18 +28,13 @@ grt: cts
 route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_DIR)/5_route.odb,$(OPENROAD) flow/route.tcl)
 
-# Repair in func, then hold in shift, then func again with antenna repair
-ECO_ROUND = ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_ANTENNAS=$(4) $(OPENROAD) flow/eco.tcl
-eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),$(FLOW_DIR)/5_eco.odb,$(call ECO_ROUND,func,5_route,5_eco_1,0) && $(call ECO_ROUND,shift,5_eco_1,5_eco_2,0) && $(call ECO_ROUND,func,5_eco_2,5_eco,1))
-
 # Strong drivers on the nets that the extracted wires make slow
 DRIVERS_SLEW ?= 1.5
 DRIVERS_CAP ?= 0.30
 DRIVERS_WEAK_SLEW ?= 0.6
 DRIVERS_WEAK_SLACK ?= 0.5
-drivers: eco
-	$(call run_stage,drivers,$(DRIVERS_INPUTS),$(FLOW_DIR)/5_drivers.odb,DRIVERS_INPUT=5_eco DRIVERS_OUTPUT=5_drivers DRIVERS_SLEW=$(DRIVERS_SLEW) DRIVERS_CAP=$(DRIVERS_CAP) DRIVERS_WEAK_SLEW=$(DRIVERS_WEAK_SLEW) DRIVERS_WEAK_SLACK=$(DRIVERS_WEAK_SLACK) $(OPENROAD) flow/drivers.tcl)
+drivers: route
+	$(call run_stage,drivers,$(DRIVERS_INPUTS),$(FLOW_DIR)/5_drivers.odb,DRIVERS_INPUT=5_route DRIVERS_OUTPUT=5_drivers DRIVERS_SLEW=$(DRIVERS_SLEW) DRIVERS_CAP=$(DRIVERS_CAP) DRIVERS_WEAK_SLEW=$(DRIVERS_WEAK_SLEW) DRIVERS_WEAK_SLACK=$(DRIVERS_WEAK_SLACK) $(OPENROAD) flow/drivers.tcl)
 
 # Rounds until every mode is clean at both corners
 # Each round repairs the mode that fails (setup in func first, then hold
