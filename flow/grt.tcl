@@ -127,7 +127,9 @@ check_placement -verbose
 write_db $out/5_grt.odb
 
 # Report overflow and timing at both corners
-estimate_parasitics -global_routing
+# The estimate is written too, for scripts/compare_parasitics.py against
+# the extraction of the routed database.
+estimate_parasitics -global_routing -spef_file $out/5_grt_estimate.spef
 set handle [open $reports/grt_summary.txt w]
 puts $handle "diodes_at_sram_pins $diodes"
 foreach corner {slow fast} {
