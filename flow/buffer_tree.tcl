@@ -131,16 +131,17 @@ proc build_reset_trees {fanout cells} {
 # on a buf_1 (0.60 pF, 3.7 ns of slew) in the last ECO round of the release
 # run at commit 8cff119, which missed recovery. Each tree buffer takes the
 # smallest size whose output slew at the slow corner is within the bound
-# on the current parasitics, and the buffers and their nets are then
-# marked dont_touch, so that repair neither resizes nor rebuffers them.
+# on the current parasitics, and the nets that they drive are then marked
+# dont_touch, so that repair does not rebuffer them. The buffers stay free
+# to be resized, and the root net, whose loads they are, to be buffered.
 proc size_reset_trees {slew} {
   set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set cells [get_cells -quiet reset_tree_*]
   if {![llength $cells]} {
     error "tree: no reset tree buffer to size"
   }
-  unset_dont_touch $cells
-  unset_dont_touch [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]
+  set nets [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]
+  unset_dont_touch $nets
   set resized 0
   set over 0
   foreach cell $cells {
@@ -156,7 +157,6 @@ proc size_reset_trees {slew} {
       incr over
     }
   }
-  set_dont_touch $cells
-  set_dont_touch [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]
+  set_dont_touch $nets
   puts "tree: [llength $cells] reset tree buffers, $resized size steps, $over still over $slew ns"
 }

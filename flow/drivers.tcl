@@ -145,16 +145,7 @@ dict for {name driver} $drivers {
   if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} {
     set size [expr {$size < 8 ? 8 : 16}]
     if {"sg13g2_${kind}_$size" ne $master} {
-      # Reset tree buffers are dont_touch against repair, not against this
-      set kept [$inst isDoNotTouch]
-      if {$kept} {
-        set cell [get_cells [$inst getName]]
-        unset_dont_touch $cell
-      }
       replace_cell [$inst getName] sg13g2_${kind}_$size
-      if {$kept} {
-        set_dont_touch $cell
-      }
       incr resized
     }
     continue
