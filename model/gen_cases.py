@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from kankan_model import (BLOCK_SAMPLES, BLOCK_WORDS, CHANNELS, INJECT_ACCUMULATOR, INJECT_PLAIN,
                           INJECT_PRODUCT, INJECT_WEIGHTED, LANES, RING_RECORDS, Chip,
                           ChannelState, ConfigA, ConfigB, Upset, correlate_vector, unpack_samples)
+from ca_code import CODE_LENGTH
 from signal_source import (Satellite, frequency_words, pack_words, start_words, synthesize,
                            tracking_words)
 
@@ -48,6 +49,7 @@ LOAD_CYCLES = 250
 assert PASS_CYCLES[0] < BLOCK_SAMPLES + BOUNDARY_CYCLES < PASS_CYCLES[1]
 assert BOUNDARY_CYCLES < LOAD_CYCLES
 START_DELAY = (20, 5000)
+WORKLOAD_EPOCH = BLOCK_SAMPLES - 2
 CLEARING_CYCLES = 600
 WRITE_MARGIN = 2000
 
@@ -348,16 +350,40 @@ class HostScript:
 
 # Channel plans
 
-def sky(seed, count):
-    """Satellites in view with random code phases, Dopplers and strengths."""
+def epoch_phase(doppler, sample):
+    """Code phase in chips at a block start that puts the code epoch on a given sample of the block.
+
+    The epoch then stays on that sample for several blocks, because a code Doppler of 6.5 kHz
+    moves it by 0.07 samples a block. The phase aims at the middle of the sample.
+    """
+    code_word = frequency_words(doppler).code
+    return (CODE_LENGTH - (sample + 0.5) * code_word / (1 << 28)) % CODE_LENGTH
+
+
+def sky(seed, count, epoch_sample=None):
+    """Satellites in view with random code phases, Dopplers and strengths.
+
+    With epoch_sample, each satellite's code epoch falls on that sample of every block instead.
+    """
     rng = np.random.default_rng(seed)
     prns = rng.choice(np.arange(1, 33), size=count, replace=False)
-    return [Satellite(int(p), float(rng.uniform(0, 1023)), float(rng.uniform(-4500, 4500)),
-                      float(rng.uniform(0.06, 0.12)), float(rng.uniform(0, 1))) for p in prns]
+    satellites = []
+    for p in prns:
+        code_phase = float(rng.uniform(0, 1023))
+        doppler = float(rng.uniform(-4500, 4500))
+        amplitude = float(rng.uniform(0.06, 0.12))
+        carrier_phase = float(rng.uniform(0, 1))
+        if epoch_sample is not None:
+            code_phase = epoch_phase(doppler, epoch_sample)
+        satellites.append(Satellite(int(p), code_phase, doppler, amplitude, carrier_phase))
+    return satellites
 
 
-def channel_plan(satellites, seed, count=CHANNELS):
-    """Tracking channels on the satellites, spread over the passes, and search channels elsewhere."""
+def channel_plan(satellites, seed, count=CHANNELS, epoch_sample=None):
+    """Tracking channels on the satellites, spread over the passes, and search channels elsewhere.
+
+    With epoch_sample, the search channels start at the code phase that puts their epoch on it.
+    """
     rng = np.random.default_rng(seed + 1)
     tracked = {(7 * i + 3) % count: satellite for i, satellite in enumerate(satellites)}
     plan = {}
@@ -368,7 +394,11 @@ def channel_plan(satellites, seed, count=CHANNELS):
         else:
             prn = int(rng.integers(1, 33))
             doppler = float(rng.integers(-10, 11) * 500)
-            b = start_words(prn, float(rng.uniform(0, 1023)), float(rng.uniform(0, 1)), tag=2)
+            code_phase = float(rng.uniform(0, 1023))
+            carrier_phase = float(rng.uniform(0, 1))
+            if epoch_sample is not None:
+                code_phase = epoch_phase(doppler, epoch_sample)
+            b = start_words(prn, code_phase, carrier_phase, tag=2)
             plan[channel] = ("search", doppler, frequency_words(doppler), b)
     return plan
 
@@ -398,9 +428,14 @@ def prologue(script, plan):
 # Runs
 
 def build_workload():
-    satellites = sky(11, 8)
-    script = HostScript("workload", satellites, last_block=3, seed=101)
-    plan = channel_plan(satellites, 11)
+    """Sustained traffic with every code epoch on the second-last sample, and a seventh pass in blocks 0 to 2.
+
+    Every lane then has a dump pending at the end of every pass. Block 0 initializes every
+    channel and recomputes one, so it is the longest block that the specification allows.
+    """
+    satellites = sky(11, 8, epoch_sample=WORKLOAD_EPOCH)
+    script = HostScript("workload", satellites, last_block=4, seed=101)
+    plan = channel_plan(satellites, 11, epoch_sample=WORKLOAD_EPOCH)
     rng = np.random.default_rng(111)
     prologue(script, plan)
     script.write_register("IRQ_ENABLE", 1)
@@ -413,6 +448,8 @@ def build_workload():
             plan[channel] = (kind, target, a, b)
             assert script.write_config(channel, 0, a) == block
 
+    # Upset A of lane 4 in pass 2 of block 0, recomputed on lane 5 after the store of every lane
+    script.arm_upset(Upset(0, 2, INJECT_ACCUMULATOR, 4, 1, 9, 6000))
     script.wait_pass(0, 0)
     script.check_pin(1, 0)
     script.read_field("STATUS", 19, 5)
@@ -424,7 +461,12 @@ def build_workload():
     script.wait_pass(0, 5)
     update(4, 1)
 
-    for block in range(1, 4):
+    # Upset A of lane 1 in pass 5 of block 1, recomputed on lane 2
+    script.arm_upset(Upset(1, 5, INJECT_ACCUMULATOR, 1, 4, 11, 1500))
+    script.wait_pass(0, 6)
+    script.read_field("STATUS", 16, 8)
+
+    for block in range(1, 5):
         script.wait_pass(block, 0)
         update(5, block)
         if block == 1:
@@ -434,7 +476,7 @@ def build_workload():
             script.check_pin(1, 0)
         script.read_field("RING", 8, 9)
         script.drain()
-        if block == 3:
+        if block == 4:
             break
         update(0, block + 1)
         update(1, block + 1)
@@ -448,12 +490,18 @@ def build_workload():
         script.wait_pass(block, 5)
         update(4, block + 1)
         script.read_field("COUNTS", 0, 56)
+        if block == 1:
+            # Upset A of lane 5 in pass 0 of block 2, recomputed on lane 0
+            script.wait_pass(1, 6)
+            script.arm_upset(Upset(2, 0, INJECT_ACCUMULATOR, 5, 3, 12, 9000))
 
     script.read_field("COUNTS", 0, 56)
     script.read_field("STATUS", 20, 4)
     script.check_pin(0)
     script.figure()
     script.finish()
+    late = [r for r in script.records if r.sample != WORKLOAD_EPOCH]
+    assert not late, f"workload: {len(late)} records away from sample {WORKLOAD_EPOCH}, first {late[0]}"
     return script
 
 
