@@ -30,7 +30,7 @@ the specification's Protocol model section.
      - Clearing the accumulators at an epoch makes dS equal the pre-epoch sum, so every pass mismatches
      - high
      - ``A`` kept for the whole pass, partials ``P`` and ``E`` give each dump and the stored partial
-     - workload, drift (mid-block epochs against the reference model)
+     - drift, inject_lane, inject_checksum and inject_tmr_ecc (mid-block epochs against the reference model), workload (every epoch on the second-last sample, so each stored partial carries the last sample)
    * - R4
      - The seventh pass rereads a configuration word that you changed after the failed pass loaded it
      - medium
@@ -85,7 +85,7 @@ the specification's Protocol model section.
      - Loading an initial code phase by stepping the generators costs up to 1,022 cycles a pass, so starting 36 channels overruns the block
      - high
      - word B carries the ``G1`` and ``G2`` states, which load directly, and the five-word write-back uses the load's own state slots, within the block budget
-     - workload with every channel initialized in one block, ``FIGURE block_cycles``
+     - workload (every channel initialized in block 0, which also recomputes a channel in a seventh pass, with a dump pending on every lane at every pass end), ``FIGURE block_cycles``
    * - S5
      - An upset in an idle seventh pass counts as a seventh-pass mismatch and raises ``fault`` on the block's only mismatch
      - medium
@@ -115,7 +115,7 @@ the specification's Protocol model section.
      - With the store waiting for pending dumps, a lane can be loaded before the store has read it
      - high
      - a lane is loaded only after the checker and the store have read it
-     - inject_lane, drift, overrun (dumps pending on all six lanes at the ends of passes 2, 3 and 4 of block 4 and on five at the others, then the stored epoch counts and tags in block 5)
+     - inject_lane, drift, overrun (dumps pending on all six lanes at the ends of passes 2, 3 and 4 of block 4 and on five at the others, then the stored epoch counts and tags in block 5), workload (dumps pending on all six lanes at every pass end, records and state frames against the reference model)
    * - M6
      - If the host always went first, a host asking every cycle would stop a load
      - low
