@@ -702,8 +702,8 @@ Budgets
      - Derivation
      - Margin
    * - block time
-     - Seven passes of 16,368 stream cycles plus overhead must fit 116,000, so a pass may take 201 cycles of overhead. At a pass boundary, with a dump pending on each of ``LANES`` lanes, the writer takes 3 x ``LANES`` cycles, the store 5 x ``LANES`` cycles on ``state[1-b]``, and the loads (2 x ``LANES`` configuration reads, 5 x ``LANES`` state slots, reads or initialization write-backs alike) trail the store by about 5 cycles. The read pipeline takes about 10 cycles to fill and at most one host access falls on each memory (an SPI word is 336 cycles). That is 21 + 8 x ``LANES``, 69 cycles at 6 lanes, so a block takes 7 x 16,437 = 115,059 cycles
-     - about 940 cycles at 6 lanes, 700 at 10
+     - Seven passes of 16,368 stream cycles plus overhead must fit 116,000, so a pass may take 201 cycles of overhead. At a pass boundary, with a dump pending on each of ``LANES`` lanes, the writer takes about 10 x ``LANES`` cycles (five read-outs, a collect and three writes a record), the store 5 x ``LANES`` cycles on ``state[1-b]``, and the loads (2 x ``LANES`` configuration reads and 5 x ``LANES`` state slots, plus about 5 x ``LANES`` cycles when every lane initializes and waits for word B) start about 8 cycles behind the store. The read pipeline takes about 10 cycles to fill and at most one host access falls on each memory (an SPI word is 336 cycles). That is about 21 + 22 x ``LANES``, 153 cycles at 6 lanes, and about 80 for a seventh pass that recomputes one lane, so the worst block takes 6 x 16,521 + 16,448, about 115,570 cycles. The workload run measures 115,556 (runs/13)
+     - 444 cycles at 6 lanes, about 170 at 8, none at 10 (estimate from the per-lane rates)
    * - BIST
      - March C- is 10 operations a word, 5,120 a background, 10,240 for two backgrounds on all seven macros at once, plus 3 cycles of read latency at each of the 12 element ends, about 10,280. One macro at a time would take 71,680
      - under 30,000
