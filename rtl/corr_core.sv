@@ -194,6 +194,7 @@ module corr_core #(
     .clk(clk),
     .rst_n(clk_rst_n),
     .datapath_rst_n(datapath_rst_n),
+    .scan_mode(scan_mode),
     .word(fe_word),
     .word_toggle(fe_word_toggle),
     .block_start(block_start),

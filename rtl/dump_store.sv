@@ -5,6 +5,7 @@ module dump_store (
   input  logic        rst_n,
   input  logic        datapath_rst_n,
   input  logic        memory_rst_n,
+  input  logic        scan_mode,
 
   // Clearing
   input  logic        memory_clear,
@@ -304,6 +305,7 @@ module dump_store (
   sram_512x64 dump (
     .clk(clk),
     .rst_n(memory_rst_n),
+    .scan_mode(scan_mode),
     .request(macro_request),
     .write(macro_write),
     .address(macro_address),

@@ -4,6 +4,7 @@ module sample_buffer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        datapath_rst_n,
+  input  logic        scan_mode,
 
   // Front-end crossing
   input  logic [63:0] word,
@@ -142,6 +143,7 @@ module sample_buffer (
   sram_512x64 sbuf0 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
     .request(request[0]),
     .write(write_select[0]),
     .address(address[0]),
@@ -161,6 +163,7 @@ module sample_buffer (
   sram_512x64 sbuf1 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
     .request(request[1]),
     .write(write_select[1]),
     .address(address[1]),
@@ -180,6 +183,7 @@ module sample_buffer (
   sram_512x64 sbuf2 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
     .request(request[2]),
     .write(write_select[2]),
     .address(address[2]),
@@ -199,6 +203,7 @@ module sample_buffer (
   sram_512x64 sbuf3 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
     .request(request[3]),
     .write(write_select[3]),
     .address(address[3]),

@@ -3,6 +3,7 @@
 module sram_512x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        request,
   input  logic        write,
   input  logic [8:0]  address,
@@ -33,6 +34,7 @@ module sram_512x64 (
   logic [63:0] macro_bist_data;
   logic        macro_read;
   logic        capture;
+  logic        capture_clk;
 
   // Register the functional access at the pin edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -109,11 +111,21 @@ module sram_512x64 (
     end
   end
 
+  // Clock the capture register only on the edge after a read
+  // The gate holds the word between reads in place of a load enable, so each
+  // A_DOUT pin reaches its flip-flop through buffers only.
+  clock_gate capture_gate (
+    .clk(clk),
+    .enable(capture),
+    .test_enable(scan_mode),
+    .gated_clk(capture_clk)
+  );
+
   // Capture the read word at the pin edge
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (capture) begin
+    end else begin
       read_data <= macro_read_data;
     end
   end

@@ -5,6 +5,7 @@ module state_store (
   input  logic        rst_n,
   input  logic        datapath_rst_n,
   input  logic        memory_rst_n,
+  input  logic        scan_mode,
 
   // Clearing
   input  logic        memory_clear,
@@ -301,6 +302,7 @@ module state_store (
   sram_512x64 state0 (
     .clk(clk),
     .rst_n(memory_rst_n),
+    .scan_mode(scan_mode),
     .request(macro_request[0]),
     .write(macro_write[0]),
     .address(macro_address[0]),
@@ -320,6 +322,7 @@ module state_store (
   sram_512x64 state1 (
     .clk(clk),
     .rst_n(memory_rst_n),
+    .scan_mode(scan_mode),
     .request(macro_request[1]),
     .write(macro_write[1]),
     .address(macro_address[1]),
