@@ -209,10 +209,11 @@ Scan
 ----
 
 Set ``scan_mode`` high for the whole test. It puts every clock domain on
-``clk``, replaces every internal reset by ``rst_n`` and opens every lane clock
-gate. Hold ``rst_n`` high while you shift. The three chains
-run from ``scan_in[i]`` to ``scan_out[i]`` and are within 10% of each other in
-length. Shift at up to 20 MHz with ``scan_en`` high and capture with it low.
+``clk``, replaces every internal reset by ``rst_n`` and opens every clock
+gate, those of the lanes and those of the memory capture registers. Hold
+``rst_n`` high while you shift. The three chains run from ``scan_in[i]`` to
+``scan_out[i]`` and are within 10% of each other in length. Shift at up to
+20 MHz with ``scan_en`` high and capture with it low.
 The seven memories are not on the chains and are tested by the BIST.
 
 Hand-off views

@@ -80,7 +80,7 @@ Hierarchy
      - March C- sequencer broadcasting to the seven collars
    * - ``sram_512x64``
      - ``clk``
-     - macro ``RM_IHPSG13_1P_512x64_c2_bm_bist``, its pin-edge registers and its ``mbist_collar``
+     - macro ``RM_IHPSG13_1P_512x64_c2_bm_bist``, its pin-edge registers, the capture clock gate and its ``mbist_collar``
    * - ``tmr_reg``
      - any
      - three flip-flops per bit, voted, next state from the voted value
@@ -97,9 +97,18 @@ Memory wrapper
 ``sram_512x64`` registers every functional input at the pin edge and captures
 ``A_DOUT`` in a register at the pin edge. A read requested in cycle ``t`` (the
 request inputs are sampled at the end of cycle ``t``) reaches the macro at the
-end of cycle ``t+1`` and its data is in ``rdata`` from cycle ``t+3``. ``rdata``
-holds until the next read. ``A_DLY`` and ``A_BM`` are tied high, and ``A_CLK``
-and ``A_BIST_CLK`` share the clock net.
+end of cycle ``t+1`` and its data is in ``read_data`` from cycle ``t+3``.
+``read_data`` holds until the next read. ``A_DLY`` and ``A_BM`` are tied high,
+and ``A_CLK`` and ``A_BIST_CLK`` share the clock net.
+
+The 64 capture flip-flops have no load enable and no multiplexer in front of
+them, so each ``A_DOUT`` pin reaches its flip-flop through buffers only. They
+are clocked through a ``clock_gate`` that opens only for the edge after a read,
+functional or BIST. Its enable is a flip-flop set in the cycle in which the
+macro reads, and the captured word then holds while the gate is closed. The
+gate's test enable is ``scan_mode``, as in the lanes, so the gate is open
+while the chains shift and capture. The capture flip-flops keep their
+asynchronous clear by ``rst_n`` and read zero after reset.
 
 .. list-table:: ``sram_512x64`` ports
    :header-rows: 1
@@ -112,6 +121,10 @@ and ``A_BIST_CLK`` share the clock net.
      - in
      - 1
      - clock, chip reset
+   * - ``scan_mode``
+     - in
+     - 1
+     - test enable of the capture clock gate
    * - ``request``, ``write``
      - in
      - 1
@@ -127,7 +140,7 @@ and ``A_BIST_CLK`` share the clock net.
    * - ``read_data``
      - out
      - 64
-     - pin-edge register, valid from cycle ``t+3``
+     - capture register at the pin edge, valid from cycle ``t+3``
    * - ``bist_enable``
      - in
      - 1
@@ -180,7 +193,7 @@ the boundary between the engine and the periphery in ``corr_core``.
    * - ``scan_mode``
      - in
      - 1
-     - test enable of the lane clock gates
+     - test enable of the lane clock gates and of the capture clock gates of the state and dump memories
    * - ``run``
      - in
      - 1
