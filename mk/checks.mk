@@ -33,6 +33,7 @@ LAYOUT_FAULTS := \
 	macro_order:check_layout:place:FAIL:macro_columns_north_to_south \
 	collar_far:check_layout:place:FAIL:sbuf2_logic_within_60_um_of_its_pin_edge \
 	output_direct:check_layout:place:PASS:sbuf0_outputs_reach_registers_through_buffers_only \
+	output_hold:check_layout:place:FAIL:sbuf0_outputs_reach_registers_through_buffers_only \
 	input_inverter:check_layout:place:FAIL:dump_inputs_come_from_registers_through_buffers_only \
 	tie_low:check_layout:place:FAIL:sbuf1_ties_and_clock \
 	layers_high:check_layout:place:FAIL:routing_layers_end_on_metal5_or_below \

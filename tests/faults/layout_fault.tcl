@@ -160,6 +160,22 @@ switch $fault {
     set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] fault_diode]
     [$diode findITerm A] connect [[$macro findITerm "A_DOUT\[0\]"] getNet]
   }
+  output_hold {
+    # Put a hold multiplexer between A_DOUT[0] of sbuf0 and its register
+    set macro [find_inst *sbuf0/macro]
+    regexp {(.*)/macro$} [$macro getName] -> wrapper
+    set net [[$macro findITerm "A_DOUT\[0\]"] getNet]
+    set register [$block findInst "$wrapper/read_data\\\[0\\\]_reg"]
+    set data [$register findITerm D]
+    set hold [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_mux2_1] fault_hold]
+    $hold setLocation {*}[$register getLocation]
+    set held [odb::dbNet_create $block fault_held]
+    $data disconnect
+    [$hold findITerm A1] connect $net
+    [$hold findITerm A0] connect [[$register findITerm Q] getNet]
+    [$hold findITerm X] connect $held
+    $data connect $held
+  }
   input_inverter {
     set macro [find_inst *dump/macro]
     set pin [$macro findITerm "A_ADDR\[0\]"]
