@@ -116,3 +116,11 @@ Runs
      - 0
      - pass
      - 1,502,452
+   * - Capture clock gate (ac020d9, four threads)
+     - clock tree
+     - +0.041 (estimate)
+     - 0
+     - +0.036 (fast, estimate)
+     - not measured
+     - not run
+     - 1,358,866 (placed)
