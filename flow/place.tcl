@@ -73,8 +73,16 @@ set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0.1 -repair_tns 20 -max_utilization 70
 
 # Legalize and connect the new cells' supplies
+# A wrapper register that global placement left over 100 rows from its
+# fence stopped legalization with DPL-0017 on the RTL of ac020d9. The
+# legalizer then tries again with a reach of 400 rows, and the database
+# before it is kept for the record.
 join_fences
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  puts "place: legalization failed ($message), trying again with a wider reach"
+  write_db $out/4_place_unlegalized.odb
+  detailed_placement -max_displacement {2000 400}
+}
 optimize_mirroring
 check_placement -verbose
 global_connect
