@@ -97,10 +97,11 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $reports
 # went from -0.505 ns after the first round to -0.025 ns after the second,
 # with the fence rule that keeps far repeaters out of the wrapper groups.
 estimate_parasitics -global_routing
-size_reset_trees 0.5
-estimate_parasitics -global_routing
 foreach {round margin} {1 0.3 2 0.2} {
   global_route -start_incremental
+  if {$round == 1} {
+    size_reset_trees 0.5
+  }
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $repair_wire_length
   repair_timing -setup -setup_margin $margin -repair_tns 100
   repair_timing -hold -hold_margin 0.05
