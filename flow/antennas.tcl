@@ -12,7 +12,6 @@
 # signal wire.
 
 source flow/platform.tcl
-source flow/macro_tracks.tcl
 source flow/fences.tcl
 source flow/eco_route.tcl
 set out $::env(FLOW_OUT)
@@ -24,7 +23,6 @@ load_rc
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-block_macro_tracks
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 
 # Read the gate pins of each net over the ratio from a check's report

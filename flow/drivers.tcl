@@ -17,7 +17,6 @@
 # The changed nets are then routed again, with every other wire kept.
 
 source flow/platform.tcl
-source flow/macro_tracks.tcl
 source flow/fences.tcl
 source flow/eco_route.tcl
 set out $::env(FLOW_OUT)
@@ -32,7 +31,6 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-block_macro_tracks
 set ::sta_recovery_removal_checks_enabled 1
 
 # Read the extracted parasitics of the input

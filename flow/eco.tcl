@@ -3,7 +3,6 @@
 # ECO_OUTPUT. The modes stage (flow/close_modes.py) chooses the rounds.
 
 source flow/platform.tcl
-source flow/macro_tracks.tcl
 source flow/fences.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
@@ -15,7 +14,6 @@ load_rc
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-block_macro_tracks
 set ::sta_recovery_removal_checks_enabled 1
 
 # Read extracted parasitics of the routed wires

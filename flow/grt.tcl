@@ -1,7 +1,6 @@
 # Global routing of kankan_corr
 
 source flow/platform.tcl
-source flow/macro_tracks.tcl
 source flow/fences.tcl
 source flow/buffer_tree.tcl
 set out $::env(FLOW_OUT)
@@ -21,7 +20,6 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # Route signals and clocks on Metal2 to Metal5
 # Metal1 carries the rails, and Metal5 above the SRAMs their supply straps.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-block_macro_tracks
 
 # Derate the routing layers
 # Metal2 holds the pin access of every cell, and keeping part of it free
