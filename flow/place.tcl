@@ -73,10 +73,10 @@ set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0.1 -repair_tns 20 -max_utilization 70
 
 # Legalize and connect the new cells' supplies
-# A wrapper register that global placement left over 100 rows from its
-# fence stopped legalization with DPL-0017 on the RTL of ac020d9. The
-# legalizer then tries again with a reach of 400 rows, and the database
-# before it is kept for the record.
+# A collar register of state0, placed inside its fence, found no free site
+# within the legalizer's default reach (DPL-0017) on the RTL of ac020d9.
+# The legalizer then tries again with a reach of 2,000 um and 400 um, and
+# the database before it is kept for the record.
 join_fences
 if {[catch {detailed_placement} message]} {
   puts "place: legalization failed ($message), trying again with a wider reach"
