@@ -123,11 +123,20 @@ def check_verilog(args):
 
 
 def check_spef(args):
+    # Read the header, then count the nets and their ends
+    # The file must end on the end of a whole net, and every net must end.
     with open(args.file, "rb") as handle:
         head = handle.read(4096).decode(errors="replace")
-        handle.seek(0, 2)
-        handle.seek(max(0, handle.tell() - 4096))
-        tail = handle.read().decode(errors="replace")
+        handle.seek(0)
+        nets = ends = 0
+        last = b""
+        for line in handle:
+            if line.startswith(b"*D_NET"):
+                nets += 1
+            elif line.startswith(b"*END"):
+                ends += 1
+            if line.strip():
+                last = line.strip()
     if not head.startswith("*SPEF"):
         fail(f"{args.file} does not begin with *SPEF")
     if not re.search(rf'^\*DESIGN\s+"{args.cell}"', head, re.M):
@@ -135,9 +144,11 @@ def check_spef(args):
     unit = re.search(r"^\*C_UNIT\s+(\S+)\s+PF", head, re.M)
     if not unit:
         fail(f"{args.file} has no capacitance unit")
-    if not re.search(r"^\*END\s*$", tail, re.M):
-        fail(f"{args.file} does not end with a whole net")
-    print(f"handoff check: {args.file} is a SPEF of {args.cell}, capacitance unit {unit.group(1)} pF")
+    if last != b"*END" or nets != ends:
+        fail(f"{args.file} is cut short: {nets} nets, {ends} ends, last line {last[:40]!r}")
+    if nets < args.nets:
+        fail(f"{args.file} holds {nets} nets, fewer than {args.nets}")
+    print(f"handoff check: {args.file} is a SPEF of {args.cell} with {nets} nets, capacitance unit {unit.group(1)} pF")
 
 
 def main():
@@ -151,6 +162,7 @@ def main():
     parser.add_argument("--die", type=float)
     parser.add_argument("--pads", type=int, default=48)
     parser.add_argument("--power", action="store_true")
+    parser.add_argument("--nets", type=int, default=1)
     args = parser.parse_args()
     {"gds": check_gds, "lef": check_lef, "liberty": check_liberty, "verilog": check_verilog, "spef": check_spef}[args.view](args)
 

@@ -85,8 +85,11 @@ handoff-netlist:
 
 handoff-spef:
 	$(call handoff_view,spef,$(HANDOFF_DIR)/kankan_corr_slow.spef $(HANDOFF_DIR)/kankan_corr_fast.spef,\
-	  cp $(HANDOFF_SPEF)_slow.spef $(HANDOFF_DIR)/kankan_corr_slow.spef && cp $(HANDOFF_SPEF)_fast.spef $(HANDOFF_DIR)/kankan_corr_fast.spef \
-	  && $(HANDOFF_CHECK) spef $(HANDOFF_DIR)/kankan_corr_slow.spef && $(HANDOFF_CHECK) spef $(HANDOFF_DIR)/kankan_corr_fast.spef)
+	  for corner in slow fast; do \
+	    cp $(HANDOFF_SPEF)_$$corner.spef $(HANDOFF_DIR)/kankan_corr_$$corner.spef \
+	    && cmp $(HANDOFF_SPEF)_$$corner.spef $(HANDOFF_DIR)/kankan_corr_$$corner.spef \
+	    && $(HANDOFF_CHECK) spef $(HANDOFF_DIR)/kankan_corr_$$corner.spef || exit 1; \
+	  done)
 
 handoff-sdc:
 	$(call handoff_view,sdc,$(HANDOFF_MODES:%=$(HANDOFF_DIR)/kankan_corr_%.sdc),\
