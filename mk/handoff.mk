@@ -98,3 +98,23 @@ handoff-sdc:
 	      --title "Kankan-CORR $$mode mode" \
 	    && HANDOFF_SDC=$(HANDOFF_DIR)/kankan_corr_$$mode.sdc $(HANDOFF_OPENROAD) flow/handoff_sdc_check.tcl || exit 1; \
 	  done)
+
+# Pad list and port timing tables of the integration notes
+PAD_LIST_ODB ?= $(HANDOFF_ODB)
+PAD_LIST_SOURCE ?= the final database $(PAD_LIST_ODB)
+PORT_TIMING_SIGNOFF ?= $(BUILD)/signoff/full
+PORT_TIMING_SOURCE ?= the models in $(HANDOFF_DIR) and the sign-off run in $(PORT_TIMING_SIGNOFF)
+
+.PHONY: pad-list pad-list-check port-timing
+
+pad-list:
+	openroad -python -exit scripts/pad_list.py $(PAD_LIST_ODB) --source "$(PAD_LIST_SOURCE)"
+
+# Fail when the committed pad list differs from the database
+pad-list-check:
+	set -o pipefail; openroad -python -exit scripts/pad_list.py $(PAD_LIST_ODB) --source "$(PAD_LIST_SOURCE)" --check 2>&1 \
+	  | grep '^pad list:'
+
+port-timing:
+	$(PYTHON_EXE) scripts/port_timing.py --slow $(HANDOFF_DIR)/kankan_corr_slow.lib --fast $(HANDOFF_DIR)/kankan_corr_fast.lib \
+	  --signoff $(PORT_TIMING_SIGNOFF) --source "$(PORT_TIMING_SOURCE)"
