@@ -61,6 +61,8 @@ def check_lef(args):
     missing = []
     for net, instance, *box in openings:
         x1, y1, x2, y2 = map(float, box)
+        if x1 >= x2 or y1 >= y2:
+            fail(f"{args.openings} gives {instance} an empty opening")
         shapes = pins.get(net, [])
         if not any(a <= x1 + 0.001 and b <= y1 + 0.001 and c >= x2 - 0.001 and d >= y2 - 0.001 for a, b, c, d in shapes):
             missing.append(f"{net} at {instance}")
