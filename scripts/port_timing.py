@@ -144,6 +144,13 @@ def main():
         clock = budget["-max"][0]
         load = budget.get("load", 0.0)
         asynchronous = "bound" in budget
+
+        # Take a bound port's figure against the clock of its first register
+        # A scan port in func reaches the register at its chain's end, which
+        # may be in fe_clk or spi_sck.
+        modelled = [arc_clock for arc_clock, _, _ in slow[port]]
+        if asynchronous and modelled and clock not in modelled:
+            clock = modelled[0]
         if ports[port] == "input":
             setup = model_figure(slow[port], clock, ("setup_rising", "recovery_rising"), load)
             hold = model_figure(fast[port], clock, ("hold_rising", "removal_rising"), load)
