@@ -46,3 +46,7 @@ set_propagated_clock [all_clocks]
 # Write the model
 write_timing_model -library_name kankan_corr_$corner -cell_name kankan_corr $::env(HANDOFF_LIBERTY)
 puts "handoff liberty: wrote $::env(HANDOFF_LIBERTY)"
+
+# Read the model back
+read_liberty $::env(HANDOFF_LIBERTY)
+puts "handoff liberty: $::env(HANDOFF_LIBERTY) reads back"
