@@ -29,7 +29,7 @@ ci-flow: check-floorplan early scan-shift
 ci: model-check function ci-flow
 	@echo "ci: every step passed"
 
-# Rebuild every stage to GDS, then run the whole sign-off and the own checks
+# Rebuild every stage to GDS, then run the whole sign-off, the own checks and the hand-off views
 # Every step runs even when one before it fails, and the target fails at
 # the end if any did. SIGNOFF OPEN (misses listed in signoff/pending) counts
 # as a pass here, as the command's exit status says.
@@ -40,5 +40,7 @@ signoff: final
 	$(MAKE) xprop || failed="$$failed xprop"; \
 	$(MAKE) check-layout LAYOUT_ODB=$(FLOW_DIR)/6_final.odb LAYOUT_GDS=$(FLOW_DIR)/6_final.gds || failed="$$failed check-layout"; \
 	$(MAKE) power-bist || failed="$$failed power-bist"; \
+	$(MAKE) pad-list-check || failed="$$failed pad-list-check"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
