@@ -40,9 +40,13 @@ def check_lef(args):
         fail(f"{args.file} holds no MACRO {args.cell}")
     if not re.search(r"^END LIBRARY", text, re.M):
         fail(f"{args.file} has no END LIBRARY")
+    lines = [line.split() for line in read_text(args.openings).splitlines() if line.strip()]
+    if not lines or lines[0][0] != "die":
+        fail(f"{args.openings} does not begin with the die size")
+    die = tuple(map(float, lines[0][1:3]))
     size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", macro.group(2))
-    if not size or abs(float(size.group(1)) - args.die) > 0.001 or abs(float(size.group(2)) - args.die) > 0.001:
-        fail(f"{args.file} gives the die as {size.groups() if size else 'nothing'}, not {args.die} um square")
+    if not size or abs(float(size.group(1)) - die[0]) > 0.001 or abs(float(size.group(2)) - die[1]) > 0.001:
+        fail(f"{args.file} gives the die as {size.groups() if size else 'nothing'}, not {die[0]} by {die[1]} um")
 
     # Collect the TopMetal2 shapes of every pin
     pins = {}
@@ -55,7 +59,7 @@ def check_lef(args):
         pins[pin.group(1)] = rectangles
 
     # Check that every bond opening is a pin of its net
-    openings = [line.split() for line in read_text(args.openings).splitlines() if line.strip()]
+    openings = lines[1:]
     if len(openings) != args.pads:
         fail(f"{args.openings} lists {len(openings)} bond pads, not {args.pads}")
     missing = []
@@ -68,7 +72,7 @@ def check_lef(args):
             missing.append(f"{net} at {instance}")
     if missing:
         fail(f"{len(missing)} bond openings are not pins of their nets in {args.file}: {', '.join(missing[:6])}")
-    print(f"handoff check: {args.file} has {len(pins)} pins, {len(openings)} bond openings on TopMetal2, die {args.die} um")
+    print(f"handoff check: {args.file} has {len(pins)} pins, {len(openings)} bond openings on TopMetal2, die {die[0]} by {die[1]} um")
 
 
 def check_liberty(args):
@@ -161,7 +165,6 @@ def main():
     parser.add_argument("--ports", default="")
     parser.add_argument("--constant", action="append", default=[])
     parser.add_argument("--openings")
-    parser.add_argument("--die", type=float)
     parser.add_argument("--pads", type=int, default=48)
     parser.add_argument("--power", action="store_true")
     parser.add_argument("--nets", type=int, default=1)

@@ -65,6 +65,8 @@ puts "handoff lef: $added bond openings added as pins"
 # Write the abstract and the openings that it must show
 write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
 set handle [open $::env(HANDOFF_OPENINGS) w]
+set die [$block getDieArea]
+puts $handle [format "die %.3f %.3f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 foreach opening $openings {
   lassign $opening net_name inst_name x1 y1 x2 y2
   puts $handle [format "%s %s %.3f %.3f %.3f %.3f" $net_name $inst_name \

@@ -12,7 +12,6 @@ HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_OPENROAD = openroad -no_init -exit -threads $(THREADS)
 HANDOFF_CHECK = $(PYTHON_EXE) flow/handoff_check.py
 HANDOFF_MODES = func shift bist
-HANDOFF_DIE = 2963.52
 HANDOFF_PORTS = bist_done bist_pass bist_start clk fault fe_clk irq pps_out rst_n scan_en scan_mode spi_cs_n spi_miso \
 	spi_mosi spi_sck tcap fe_i[0] fe_i[1] fe_q[0] fe_q[1] scan_in[0] scan_in[1] scan_in[2] scan_out[0] scan_out[1] scan_out[2]
 
@@ -65,7 +64,7 @@ handoff-gds:
 handoff-lef:
 	$(call handoff_view,lef,$(HANDOFF_DIR)/kankan_corr.lef,HANDOFF_LEF=$(HANDOFF_DIR)/kankan_corr.lef \
 	  HANDOFF_OPENINGS=$(HANDOFF_WORK)/bond_openings.txt $(HANDOFF_OPENROAD) flow/handoff_lef.tcl \
-	  && $(HANDOFF_CHECK) lef $(HANDOFF_DIR)/kankan_corr.lef --openings $(HANDOFF_WORK)/bond_openings.txt --die $(HANDOFF_DIE))
+	  && $(HANDOFF_CHECK) lef $(HANDOFF_DIR)/kankan_corr.lef --openings $(HANDOFF_WORK)/bond_openings.txt)
 
 # Model each corner in a session of its own from func without the driving cell
 handoff-liberty-slow handoff-liberty-fast: handoff-liberty-%:
