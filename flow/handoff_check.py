@@ -99,7 +99,7 @@ def check_liberty(args):
             level += {"{": 1, "}": -1}.get(text[index], 0)
             index += 1
         arcs[pin.group(1)] = len(re.findall(r"\btiming\s*\(\s*\)", text[start:index]))
-    expected = args.ports.split()
+    expected = args.ports
     absent = [port for port in expected if port not in arcs]
     if absent:
         fail(f"{args.file} lacks the ports {' '.join(absent)}")
@@ -117,7 +117,7 @@ def check_verilog(args):
     if not text.rstrip().endswith("endmodule"):
         fail(f"{args.file} does not end with endmodule")
     ports = {name.strip() for name in module.group(1).split(",")}
-    absent = [port for port in args.ports.split() if re.sub(r"\[\d+\]$", "", port) not in ports]
+    absent = [port for port in args.ports if re.sub(r"\[\d+\]$", "", port) not in ports]
     if absent:
         fail(f"{args.file} lacks the ports {' '.join(absent)}")
     pads = len(re.findall(r"^\s*sg13g2_IOPad\w+ ", text, re.M))
@@ -162,13 +162,19 @@ def main():
     parser.add_argument("view", choices=["gds", "lef", "liberty", "verilog", "spef"])
     parser.add_argument("file")
     parser.add_argument("--cell", default="kankan_corr")
-    parser.add_argument("--ports", default="")
+    parser.add_argument("--ports", help="file of the ports that the view must hold")
     parser.add_argument("--constant", action="append", default=[])
     parser.add_argument("--openings")
     parser.add_argument("--pads", type=int, default=48)
     parser.add_argument("--power", action="store_true")
     parser.add_argument("--nets", type=int, default=1)
     args = parser.parse_args()
+    if args.view in ("liberty", "verilog"):
+        if not args.ports:
+            fail(f"no list of ports for the {args.view} check")
+        args.ports = read_text(args.ports).split()
+        if not args.ports:
+            fail("the list of ports is empty")
     {"gds": check_gds, "lef": check_lef, "liberty": check_liberty, "verilog": check_verilog, "spef": check_spef}[args.view](args)
 
 

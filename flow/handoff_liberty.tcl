@@ -21,6 +21,15 @@ foreach lib [dict get $views $corner] {
 # Read the routed design and its extraction at this corner
 read_db $::env(HANDOFF_ODB)
 
+# List the signal ports that the view must hold
+set handle [open $::env(HANDOFF_PORTS) w]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL"} {
+    puts $handle [$bterm getName]
+  }
+}
+close $handle
+
 # Take the bond pads out of this session
 # A bond pad is layout alone, but its INOUT pin stands as a second driver of
 # the port's net, and the model then gives each output a single delay

@@ -2,6 +2,15 @@
 
 read_db $::env(HANDOFF_ODB)
 
+# List the signal ports that the view must hold
+set handle [open $::env(HANDOFF_PORTS) w]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL"} {
+    puts $handle [$bterm getName]
+  }
+}
+close $handle
+
 # Write the netlist with and without supply pins
 # The bond pads are layout alone, and the kit has no model for them.
 set prefix $::env(HANDOFF_NETLIST)

@@ -12,8 +12,6 @@ HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_OPENROAD = openroad -no_init -exit -threads $(THREADS)
 HANDOFF_CHECK = $(PYTHON_EXE) flow/handoff_check.py
 HANDOFF_MODES = func shift bist
-HANDOFF_PORTS = bist_done bist_pass bist_start clk fault fe_clk irq pps_out rst_n scan_en scan_mode spi_cs_n spi_miso \
-	spi_mosi spi_sck tcap fe_i[0] fe_i[1] fe_q[0] fe_q[1] scan_in[0] scan_in[1] scan_in[2] scan_out[0] scan_out[1] scan_out[2]
 
 export HANDOFF_ODB
 
@@ -73,14 +71,17 @@ handoff-liberty-slow handoff-liberty-fast: handoff-liberty-%:
 	  --title "Kankan-CORR func mode for the timing model"
 	$(call handoff_view,liberty_$*,$(HANDOFF_DIR)/kankan_corr_$*.lib,HANDOFF_CORNER=$* \
 	  HANDOFF_SPEF=$(HANDOFF_SPEF)_$*.spef HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc \
-	  HANDOFF_LIBERTY=$(HANDOFF_DIR)/kankan_corr_$*.lib $(HANDOFF_OPENROAD) flow/handoff_liberty.tcl \
-	  && $(HANDOFF_CHECK) liberty $(HANDOFF_DIR)/kankan_corr_$*.lib --ports "$(HANDOFF_PORTS)" --constant scan_en --constant scan_mode)
+	  HANDOFF_LIBERTY=$(HANDOFF_DIR)/kankan_corr_$*.lib HANDOFF_PORTS=$(HANDOFF_WORK)/ports_$*.txt \
+	  $(HANDOFF_OPENROAD) flow/handoff_liberty.tcl \
+	  && $(HANDOFF_CHECK) liberty $(HANDOFF_DIR)/kankan_corr_$*.lib --ports $(HANDOFF_WORK)/ports_$*.txt \
+	    --constant scan_en --constant scan_mode)
 
 handoff-netlist:
 	$(call handoff_view,netlist,$(HANDOFF_DIR)/kankan_corr.v $(HANDOFF_DIR)/kankan_corr_power.v,\
-	  HANDOFF_NETLIST=$(HANDOFF_DIR)/kankan_corr $(HANDOFF_OPENROAD) flow/handoff_netlist.tcl \
-	  && $(HANDOFF_CHECK) verilog $(HANDOFF_DIR)/kankan_corr.v --ports "$(HANDOFF_PORTS)" \
-	  && $(HANDOFF_CHECK) verilog $(HANDOFF_DIR)/kankan_corr_power.v --ports "$(HANDOFF_PORTS)" --power)
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/kankan_corr HANDOFF_PORTS=$(HANDOFF_WORK)/ports_netlist.txt \
+	  $(HANDOFF_OPENROAD) flow/handoff_netlist.tcl \
+	  && $(HANDOFF_CHECK) verilog $(HANDOFF_DIR)/kankan_corr.v --ports $(HANDOFF_WORK)/ports_netlist.txt \
+	  && $(HANDOFF_CHECK) verilog $(HANDOFF_DIR)/kankan_corr_power.v --ports $(HANDOFF_WORK)/ports_netlist.txt --power)
 
 handoff-spef:
 	$(call handoff_view,spef,$(HANDOFF_DIR)/kankan_corr_slow.spef $(HANDOFF_DIR)/kankan_corr_fast.spef,\
