@@ -41,6 +41,8 @@ def number(text):
 
 def read_sdc(path, ports, depth=0):
     """Return the constraints of one mode as a list of (command, options, values, targets)."""
+    if depth > 4:
+        fail(f"{path}: sourced files nest too deep")
     try:
         with open(path) as handle:
             text = handle.read().replace("\\\n", " ")
@@ -113,7 +115,6 @@ def read_sdc(path, ports, depth=0):
             fail(f"{path}: no rule for the command {words[0]}")
         commands.append((words[0], options, values, objects))
     return commands
-
 
 
 def board_timing(modes, ports):
