@@ -6,7 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from pad_list import number, read_sdc  # noqa: E402
+from pad_list import read_sdc  # noqa: E402
 
 BEGIN = ".. port timing begin"
 END = ".. port timing end"
