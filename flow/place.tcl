@@ -35,8 +35,11 @@ foreach blockage [$block getBlockages] {
 
 # Place globally
 # A smaller step limit keeps the fenced regions from diverging (GPL-0307 at the
-# stock 1.05 once the pipelined checker added 5,000 cells).
-global_placement -density 0.62 -pad_left 1 -pad_right 1 -max_phi_coef 1.03 -timing_driven
+# stock 1.05 once the pipelined checker added 5,000 cells). Placement is
+# routability-driven too: on the RTL of ac020d9 global routing overflowed
+# (4,508) where logic of the state strip sat north of the east column and
+# its nets crossed the macros.
+global_placement -density 0.62 -pad_left 1 -pad_right 1 -max_phi_coef 1.03 -timing_driven -routability_driven
 
 # Restore the corner's blockage
 foreach box $corner_blockages {
