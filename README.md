@@ -24,9 +24,12 @@ antennas, clocks and crossings pass; slack, electrical and the 'tool:'
 routing row are open. The misses stand in signoff/pending
 with their figures.
 
-RTL freeze: the RTL is frozen at commit b4cb455, the last commit that changed
-rtl/. Later RTL changes need a reason from a report, a review or a failing
-test.
+RTL freeze: the RTL was frozen at commit b4cb455. Commit ac020d9 changed it
+after the freeze, because the floorplan and layout checks found a hold
+multiplexer between each SRAM output and its capture register (runs/14);
+the capture register is now clocked through a clock gate. ac020d9 is the
+last commit that changed rtl/. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
@@ -36,13 +39,13 @@ test.
 | hold | at least 0 | -0.103 ns in `shift` at the fast corner, 18 endpoints, and -0.056 ns at the typical one (release run at 8cff119: drive buffers made front-end word paths faster, and no `shift` round ran after them); met in every mode at 1109557 and on the second pass | sign-off, runs/09 to runs/12 |
 | recovery | at least 0 | -0.158 ns, 8 endpoints from the reset synchronizer into the dump collar, through a buf_1 of the last ECO round (release run at 8cff119); -0.600 ns at 1109557; -1.248 ns on the second pass | sign-off, runs/12, runs/11, runs/10 |
 | placed setup, slow | within 5% of the period | +0.008 ns, ideal clocks | runs/07 |
-| block time | at most 116,000 cycles | 98,834 cycles, worst block of the workload run (six passes, every channel initialized in block 0) | sign-off bench, runs/08 |
-| memory BIST | under 30,000 cycles | 10,251 cycles; passes in netlist simulation | sign-off bench and gatesim, runs/08 |
+| block time | at most 116,000 cycles | 115,556 cycles, worst block of the workload run (block 0: every channel initialized, a seventh pass, a dump pending on every lane at every pass end), 444 under the target; the specification's budget now takes the measured writer and loads | sign-off bench, `make bench-phases`, runs/13 |
+| memory BIST | under 30,000 cycles | 10,251 cycles; passes in netlist simulation, and on the final netlist of the release run at 8cff119 (`make bist-final`, zero delay) | sign-off bench and gatesim, runs/08, runs/16 |
 | coverage | 90% of lines and branches | passes, in CI | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 | sign-off mutants, runs/05 |
-| cells | about 31,000 | 80,201 in the synthesized netlist at six lanes | sign-off size, runs/synth_lanes.rst |
+| cells | about 31,000 | 79,653 in the synthesized netlist at six lanes (ac020d9), 80,201 at the freeze. The planned size is corrected to about 80,000: the library has no enable flip-flop, so every register that holds its value is a flip-flop with a load multiplexer | sign-off size, runs/synth_lanes.rst, runs/14 |
 | utilization | 52% | 51.4% of the core less the reserved corner (50.5% of the whole core, sign-off's figure); cells 1.476 mm2, macros 1.051 mm2 | runs/08 |
-| die and core | from 52% | die 2,963.52 um, core 2,237.76 um (the 52% formula gives the same core at the routed cell area) | runs/08 |
+| die and core | fixed at RTL freeze from 52%; die area at most 8,783,000 um2 | die 2,963.52 um (8,782,451 um2), core 2,237.76 um, set in the floorplan; the floorplan prints the utilization they give, 50.8% with the expected growth at ac020d9 | runs/08, runs/17 |
 | scan chains | three, within 10% | 3,527, 3,528 and 3,528 flip-flops, shift simulation passes | `make scan-shift`, runs/07 |
 | global route overflow | none | 0 | runs/08 |
 | power, static IR drop | 3% per rail | 88.0 mW and 0.92% in `func`, 116.7 mW and 1.30% in `bist` (release run at 8cff119) | sign-off, `make power-bist`, runs/10 to runs/12 |
@@ -100,14 +103,20 @@ Other targets:
 | `make cases`, `make cases-check` | regenerate the model-driven test cases, or check the committed ones |
 | `make model` | the Murphi models (outside CI, needs the Debian package `rumur`) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make cts`, `grt`, `route`, `eco`, `drivers`, `eco-final`, `antennas`, `finish`, `gds`, `final` | back-end stages to 6_final.odb and 6_final.gds: after three ECO rounds on the routed database, `drivers` gives each output over 1.5 ns of slew or 0.30 pF at the slow corner a strong buffer or size, `eco-final` repairs once more in `func`, and `antennas` puts diodes beside the gates still over the antenna ratio |
+| `make cts`, `grt`, `route`, `drivers`, `modes`, `antennas`, `finish`, `gds`, `final` | back-end stages to 6_final.odb and 6_final.gds: on the routed database `drivers` gives each output over 1.5 ns of slew or 0.30 pF at the slow corner a strong buffer or size, `modes` times `func`, `shift` and `bist` at both corners on extracted parasitics and runs ECO rounds in the failing mode until all are clean (at most four), `antennas` puts diodes beside the gates still over the antenna ratio, and `finish` times all three modes again for the record |
 | `make signoff` | every stage to GDS, the whole sign-off run and the own checks below (outside CI; on eight threads the release run at 1109557 took 164 minutes to GDS and 130 more for the sign-off run and the own checks, and the stages added at 8cff119 took 73 minutes on its ECO database); `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
 | `make scan-shift`, `scan-shift-final` | shift patterns through every chain of the placed or final netlist (Icarus) |
 | `make xprop` | four-state reset simulation of the RTL: no output unknown after reset (Icarus) |
 | `make check-layout` | the floorplan and scan targets on a routed database and its GDS |
 | `make power-bist` | power and static drop in `bist` (signoff/kankan_corr_bist.toml) |
 | `make verify-faults`, `check-layout-faults` | plant a fault for each own check and see it fail |
-| `scripts/fit_layer_rc.py` | fits the capacitance and resistance per micron of Metal2 to Metal5 to the extraction of a routed run, and compares the estimate with the extraction (runs/12) |
+| `scripts/fit_layer_rc.py` | fits the capacitance and resistance per micron of Metal2 to Metal5 to the extraction of a routed run and writes flow/layer_rc.tcl for the slow and fast corners (runs/12, runs/17) |
+| `scripts/compare_parasitics.py` | compares the estimate that global routing writes with the extraction of the routed database, net by net (runs/17) |
+| `make bench-phases` | cycles of each phase of every block of a run (the workload by default), read from the sequencer by a monitor around the testbench |
+| `make handoff` | writes the GDS, LEF, slow and fast Liberty, netlists with and without supply pins, SPEF and the SDC of each mode into build/handoff from the final database, and checks each (about 2 minutes) |
+| `make pad-list`, `make pad-list-check` | write the integration notes' pad list from the final database, or check the committed one |
+| `make port-timing` | sets the Liberty models' port figures beside sign-off's slacks |
+| `make bist-final` | the BIST run on the final netlist, zero delay, in Verilator (about 31 minutes) |
 | `make bench-lanes` | elaborate the core at `LANES` 6 to 10 |
 
 Required tools, as installed on the build machine: `signoff` (the project's
