@@ -2,7 +2,6 @@
 
 source flow/platform.tcl
 source flow/fences.tcl
-source flow/buffer_tree.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
 read_db $out/5_cts.odb
@@ -97,9 +96,6 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $reports
 estimate_parasitics -global_routing
 foreach {round margin} {1 0.3 2 0.2} {
   global_route -start_incremental
-  if {$round == 1} {
-    size_reset_trees 0.5
-  }
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $repair_wire_length
   repair_timing -setup -setup_margin $margin -repair_tns 100
   repair_timing -hold -hold_margin 0.05

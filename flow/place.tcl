@@ -11,7 +11,6 @@ load_rc
 set_dont_use $dont_use
 set ::sta_recovery_removal_checks_enabled 1
 read_sdc flow/constraints/func.sdc
-set_repair_bounds
 set block [ord::get_db_block]
 
 # Free scan_en in the flow
@@ -35,11 +34,8 @@ foreach blockage [$block getBlockages] {
 
 # Place globally
 # A smaller step limit keeps the fenced regions from diverging (GPL-0307 at the
-# stock 1.05 once the pipelined checker added 5,000 cells). Placement is
-# routability-driven too: on the RTL of ac020d9 global routing overflowed
-# (4,508) where logic of the state strip sat north of the east column and
-# its nets crossed the macros.
-global_placement -density 0.62 -pad_left 1 -pad_right 1 -max_phi_coef 1.03 -timing_driven -routability_driven
+# stock 1.05 once the pipelined checker added 5,000 cells).
+global_placement -density 0.62 -pad_left 1 -pad_right 1 -max_phi_coef 1.03 -timing_driven
 
 # Restore the corner's blockage
 foreach box $corner_blockages {
@@ -67,7 +63,7 @@ estimate_parasitics -placement
 size_reset_trees 0.5
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $repair_wire_length
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 
 # Repair setup at the slow corner
