@@ -48,6 +48,8 @@ set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_d
 # buffer, drives within the slew bound (0.22 pF with its pins). Applied at
 # placement as well, the bound added 7% of cell area and global routing
 # overflowed by 4,508 at the east SRAM column on the RTL of ac020d9.
+set repair_slew 0.75
+set repair_wire_length 1000
 proc set_repair_bounds {} {
   set_max_transition $::repair_slew [current_design]
 }
