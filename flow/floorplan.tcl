@@ -2,6 +2,7 @@
 
 source flow/platform.tcl
 source flow/scan.tcl
+source flow/ports.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
 
@@ -183,6 +184,9 @@ foreach inst [$block getInsts] {
 set bond_height [expr {[[[ord::get_db] findMaster bondpad_70x70] getHeight] / double($dbu)}]
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {3.0 - $bond_height}]] $pad_cells
 remove_io_rows
+
+# Draw the signal ports on the bond pads' Metal5
+place_ports_on_bond_pads Metal5 $reports/bond_pads.txt
 
 # Place the macros in two columns in the south half
 # Each row is {instance orientation column y}. The pin edge is the bottom

@@ -16,7 +16,7 @@ export QT_QPA_PLATFORM = offscreen
 
 SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl
 BONDPAD_INPUTS = flow/bondpad_lef.py
-FLOORPLAN_INPUTS = $(FLOW_DIR)/synth.stamp $(FLOW_DIR)/bondpad.stamp flow/floorplan.tcl flow/scan.tcl flow/platform.tcl flow/layer_rc.tcl
+FLOORPLAN_INPUTS = $(FLOW_DIR)/synth.stamp $(FLOW_DIR)/bondpad.stamp flow/floorplan.tcl flow/scan.tcl flow/ports.tcl flow/platform.tcl flow/layer_rc.tcl
 PDN_INPUTS = $(FLOW_DIR)/floorplan.stamp flow/pdn.tcl flow/platform.tcl
 PLACE_INPUTS = $(FLOW_DIR)/pdn.stamp flow/place.tcl flow/scan.tcl flow/platform.tcl flow/fences.tcl flow/buffer_tree.tcl \
 	$(wildcard flow/constraints/*.sdc)
