@@ -87,6 +87,15 @@ supplies counted per side and type (``pad_north_vss_2``).
 The same order is kept for the flow in the pad order note of the build. Supply
 pads sit between signal groups, and every side has at least one core pair.
 
+Each pad cell has a 70 um square bond pad outside it, joined to the cell's pad
+pin by an 8 um neck. The floorplan stage writes the centre of every bond pad,
+with its pad cell and net, to ``reports/bond_pads.txt`` in the flow folder of
+the build, side by side in the order of the table above. Use it for the
+bonding diagram. On the database of the release run at commit 8cff119 the
+centres lie 100 um inside the west and south die edges and 100.52 um inside
+the east and north edges. Along each side they run at a pitch of 184 um, from
+464 um to 2,488 um measured from the south or west die edge.
+
 .. list-table:: Supply pads
    :header-rows: 1
 

@@ -665,7 +665,10 @@ macro strips and one at the foot of the lane band.
 
 The 300 x 300 um northeast corner of the core holds no rows, has a placement
 blockage, and has routing and fill blockage on Metal1 to TopMetal1. Only the
-TopMetal2 straps of the grid cross it. Signals use Metal1 to Metal5.
+TopMetal2 straps of the grid cross it. Signals use Metal1 to Metal5, and so
+do the signal ports. Each is drawn on its bond pad's Metal5 where it lies
+over the I/O cell's pad pin, and carries its label there in the GDS. The
+supply ports stay on the bond pads' TopMetal2, where the grid is fed.
 
 Power grid
 ----------
