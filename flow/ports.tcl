@@ -62,7 +62,6 @@ proc place_ports_on_bond_pads {layer_name report} {
     set y [expr {[$centre getY] / double($dbu)}]
 
     # Move a signal port to the bond pad's rectangle over the pad pin
-    set port_layer TopMetal2
     set ports [$net getBTerms]
     if {[$net getSigType] ni {POWER GROUND}} {
       if {[llength $ports] != 1 || $pad_pin eq "NULL"} {
@@ -97,10 +96,22 @@ proc place_ports_on_bond_pads {layer_name report} {
       set pin [odb::dbBPin_create $port]
       odb::dbBox_create $pin $layer {*}$target
       $pin setPlacementStatus FIRM
-      set port_layer $layer_name
       incr moved
       puts [format "ports: %s on %s at %.2f %.2f to %.2f %.2f um" [$port getName] $layer_name \
         {*}[lmap value $target {expr {$value / double($dbu)}}]]
+    }
+
+    # Name the layer of the port pin on this bond pad
+    set port_layer none
+    foreach port $ports {
+      foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[$box xMin] >= [$bond_box xMin] && [$box xMax] <= [$bond_box xMax] \
+                && [$box yMin] >= [$bond_box yMin] && [$box yMax] <= [$bond_box yMax]} {
+            set port_layer [[$box getTechLayer] getName]
+          }
+        }
+      }
     }
     lappend rows [list [$bond getName] [$pad_cell getName] [$net getName] $port_layer $x $y]
   }
