@@ -116,3 +116,11 @@ Runs
      - 0
      - pass
      - 1,502,452
+   * - Port layers on the fourth pass's database (ports branch)
+     - ports moved, GDS again; routing, LVS and DRC pass
+     - not run (routing unchanged)
+     - not run
+     - not run
+     - not run
+     - pass
+     - 1,502,452 (unchanged)
