@@ -124,3 +124,11 @@ Runs
      - not measured
      - not run
      - 1,358,866 (placed)
+   * - Port layers on a copy of the fourth pass's database
+     - ports moved, GDS again; routing, LVS and DRC pass
+     - not run (routing unchanged)
+     - not run
+     - not run
+     - not run
+     - pass
+     - 1,502,452 (unchanged)
