@@ -16,13 +16,20 @@ clean checkout to a GDS with seal ring, bond pads and metal fill and through
 the whole sign-off run in all three modes: runs/09, and the run at commit
 1109557 (runs/11 and runs/12), which ended SIGNOFF OPEN with DRC and LVS
 passing. A third, at commit 8cff119, took that run's ECO database through
-the stages added since and through the whole sign-off run (runs/12). There a drivers stage gives the
-outputs that the extracted wires make slow a strong buffer or size, and
-slow-corner setup came to -0.158 ns from -0.639 ns, recovery included;
-antennas went to 0 nets. Its sign-off run ended SIGNOFF OPEN: DRC, LVS,
-antennas, clocks and crossings pass; slack, electrical and the 'tool:'
-routing row are open. The misses stand in signoff/pending
-with their figures.
+a drivers stage and an antenna stage and through the whole sign-off run
+(runs/12). It ended SIGNOFF OPEN: DRC, LVS, antennas, clocks and crossings
+pass; slack, electrical and the routing top layer are open. That is the
+last layout that sign-off judged, and the targets table gives its figures.
+
+Since then the SRAM outputs reach their registers through buffers only
+(runs/14), the chip ports are drawn on the bond pads' Metal5, where
+sign-off's routing, LVS and DRC pass on a copy of that layout (runs/15),
+and the flow has changed by class of miss (runs/17): the layer RC fitted
+to the extraction, per corner, in every stage; tighter slew and wire
+bounds and no buf_1 in repair; sized reset trees that later repair leaves
+alone; and a modes stage that repeats ECO rounds until `func`, `shift` and
+`bist` are clean at both corners. No release run has used these changes
+yet. The misses stand in signoff/pending with their figures.
 
 RTL freeze: the RTL was frozen at commit b4cb455. Commit ac020d9 changed it
 after the freeze, because the floorplan and layout checks found a hold
@@ -59,26 +66,21 @@ The design is one flat level, so its flat timing is the sign-off timing itself.
 Closed: the specification and interface (doc/), the reference model and
 generated cases (model/, tests/cases/), the full RTL at six lanes (frozen),
 the self-checking testbench with ten runs that pass on the RTL and on both
-netlists, the Murphi models, the flow from synthesis to GDS with ECO, drivers and antenna stages,
+netlists, the Murphi models, the flow from synthesis to GDS with drivers, modes and antenna stages, the hand-off views,
 the scan shift simulation, the four-state reset simulation and the layout
 checks.
 
 Open, each in signoff/pending (release run at 8cff119): setup and recovery
-at the slow corner and hold in `shift`; 45 slew and 2 capacitance misses,
-most on one reset-tree net that a buf_1 of the last ECO round drives; the
-26 signal ports, which are the bond pads on TopMetal2 (a 'tool:' row:
-sign-off's routing check counts these port pins as signal routing above
-Metal5, and the layout check's routing-layer item, which reads every signal
-and clock wire and finds none above Metal5, stands in for it; sign-off
-1.6d still counted them on the layouts at 1109557 and 8cff119); and in the
-layout check, the held capture multiplexer between each SRAM output and its
-register. A trial in runs/12 closed setup by sizing up the weak repeaters
-as well, and left hold for rounds of its own; another trial with the layer
-RC fitted to the extraction took the extracted TNS at detailed route from
--125.4 ns to -9.9 ns. Neither is in the flow yet. The cell count is
-2.6 times the plan. The worst measured block has six passes; a block with a
-seventh pass and initialization on every channel is budgeted in the
-specification at about 115,059 cycles but has no figure of its own yet.
+at the slow corner and hold in `shift`, and 45 slew and 2 capacitance
+misses, most on one reset-tree net that a buf_1 of the last ECO round
+drives. The flow changes of runs/17 address each of them, but have not yet
+reached a routed database. The cell count is 2.6 times the plan. The worst
+block, with a seventh pass and initialization on every channel, measures
+115,556 cycles, 444 under the target (runs/13); at ten lanes the measured
+per-lane rates leave no margin (an estimate, since the model and the bench
+run at six lanes). The package lead numbers in the integration notes'
+pad list count counter-clockwise from the north end of the west side; no
+package drawing was checked.
 
 ## Using the repository
 
@@ -104,7 +106,7 @@ Other targets:
 | `make model` | the Murphi models (outside CI, needs the Debian package `rumur`) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make cts`, `grt`, `route`, `drivers`, `modes`, `antennas`, `finish`, `gds`, `final` | back-end stages to 6_final.odb and 6_final.gds: on the routed database `drivers` gives each output over 1.5 ns of slew or 0.30 pF at the slow corner a strong buffer or size, `modes` times `func`, `shift` and `bist` at both corners on extracted parasitics and runs ECO rounds in the failing mode until all are clean (at most four), `antennas` puts diodes beside the gates still over the antenna ratio, and `finish` times all three modes again for the record |
-| `make signoff` | every stage to GDS, the whole sign-off run and the own checks below (outside CI; on eight threads the release run at 1109557 took 164 minutes to GDS and 130 more for the sign-off run and the own checks, and the stages added at 8cff119 took 73 minutes on its ECO database); `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
+| `make signoff` | every stage to GDS, the whole sign-off run and the own checks below, then the pad list check and the hand-off views (outside CI; on eight threads the release run at 1109557 took 164 minutes to GDS and 130 more for the sign-off run and the own checks, and the stages added at 8cff119 took 73 minutes on its ECO database); `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
 | `make scan-shift`, `scan-shift-final` | shift patterns through every chain of the placed or final netlist (Icarus) |
 | `make xprop` | four-state reset simulation of the RTL: no output unknown after reset (Icarus) |
 | `make check-layout` | the floorplan and scan targets on a routed database and its GDS |
