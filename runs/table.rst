@@ -132,3 +132,19 @@ Runs
      - not run
      - pass
      - 1,502,452 (unchanged)
+   * - Slew bound at placement (runs/17, six threads)
+     - global route, stopped (GRT-0116)
+     - +0.055 after the tree (estimate)
+     - 0
+     - +0.040 (fast, estimate)
+     - 4,508
+     - not run
+     - 1,451,963 (placed)
+   * - Routability-driven placement (runs/17, six threads)
+     - clock tree, stopped
+     - -1.435 after the tree (estimate)
+     - -36.5
+     - +0.097 (slow, estimate)
+     - 57 (placement estimate)
+     - not run
+     - 1,485,253 (placed)
