@@ -125,6 +125,31 @@ capacitance misses; the difference is the fanout misses, such as the 24
 loads of ``fanout30934``, which sign-off did not list. A check that counts
 more than sign-off holds the loop to the stricter figure.
 
+The changed flow on the RTL of ac020d9
+--------------------------------------
+
+With the bound at global route only, the run at commit 12bf7ff
+(eight threads) placed in 501 s at +0.096 ns setup (estimate), and the
+tree left +0.045 ns setup and +0.082 ns hold at the slow corner. The first
+global route had no overflow after 6 extra iterations:
+
+::
+
+   Total          5308046        910485           17.15%             0 /  0 /  0
+
+Repair on the global routes then ran for over 70 minutes where it had
+taken a few before. Run again by hand on the same database with
+``-verbose``, ``repair_design`` worked through 1,000 nets in about ten
+seconds at first (11,911 pins over the slew or capacitance bound at the
+estimate), but in incremental global routing it legalizes the design
+again and again as its buffers accumulate (38 legalizations of about 1.5
+minutes each by then in the flow). A trial without the slew and wire
+bounds at global route showed the same pattern, more slowly (19
+legalizations in 45 minutes), so the slow corner's scaled estimate alone
+gives repair far more to do than before. Whether ``repair_design`` run
+before the incremental rounds avoids the repeated legalization was being
+tried when this record was written.
+
 Not run
 -------
 
