@@ -93,7 +93,10 @@ foreach corner {slow fast} {
 }
 
 # Repair setup, then hold, at both corners
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+# Pin swapping is left out: with the reset nets dont_touch since placement,
+# a swap on a gate that a reset net feeds stopped repair at global route
+# with ODB-0372 (disconnecting a pin of a dont_touch net).
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Legalize and connect the new cells

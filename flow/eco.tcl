@@ -63,7 +63,8 @@ if {$mode eq "func" && $repair_setup} {
   unset_case_analysis [get_ports scan_mode]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_mode]
-  repair_timing -setup -setup_margin 0.2 -repair_tns 100
+  # No pin swapping on the dont_touch reset nets (ODB-0372, flow/grt.tcl).
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap
 }
 repair_timing -hold -hold_margin 0.05
 

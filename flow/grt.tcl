@@ -93,19 +93,29 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $reports
 # trial from the release run's clock-tree database (six threads), setup
 # went from -0.505 ns after the first round to -0.025 ns after the second,
 # with the fence rule that keeps far repeaters out of the wrapper groups.
+# Repair routes each new repeater's nets at once. Where that leaves a
+# gcell over capacity, the router otherwise rips up every net through it
+# for up to 31 rounds and legalizes the whole die each time, about once
+# a minute on this design, so congestion is allowed while the rounds run
+# and the nets are routed again from the start after them; that route
+# fails the stage if overflow remains.
+# Pin swapping is left out: with the reset nets dont_touch since placement,
+# a swap on a gate that a reset net feeds stopped repair at global route
+# with ODB-0372 (disconnecting a pin of a dont_touch net).
 estimate_parasitics -global_routing
 foreach {round margin} {1 0.3 2 0.2} {
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $repair_wire_length
-  repair_timing -setup -setup_margin $margin -repair_tns 100
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_pin_swap
   repair_timing -hold -hold_margin 0.05
   join_fences
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair$round.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair$round.rpt
   estimate_parasitics -global_routing
   puts [format "grt: after repair round %d, slow setup WNS %.3f ns, fast hold WNS %.3f ns" $round \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 }
+global_route -congestion_iterations 30 -verbose -congestion_report_file $reports/grt_congestion_final.rpt
 
 # Repair antennas
 estimate_parasitics -global_routing

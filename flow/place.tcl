@@ -63,7 +63,8 @@ estimate_parasitics -placement
 size_reset_trees 0.5
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 10 -cap_margin 10
+set_repair_bounds
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $repair_wire_length
 set_case_analysis 0 [get_ports scan_mode]
 
 # Repair setup at the slow corner

@@ -38,18 +38,19 @@ read_liberty -corner fast [lindex $sram_libs 1]
 # (release run at commit 8cff119).
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_buf_1}
 
-# Set the bounds that repair works to on the global routes
-# Liberty allows 2.5 ns of slew at the slow corner, and nets that repair
-# left near it were the worst stages after routing, where detours and the
-# extraction added up to 60% to their load. Repair at global routing holds
-# every net to 0.75 ns, which a size-1 gate meets up to 0.11 pF, about
-# 500 um of wire at the slow corner's fitted 0.19 fF/um. Wires longer than
-# 1,000 um are buffered: that is the wire a buf_2, the weakest repair
-# buffer, drives within the slew bound (0.22 pF with its pins). Applied at
-# placement as well, the bound added 7% of cell area and global routing
-# overflowed by 4,508 at the east SRAM column on the RTL of ac020d9.
-set repair_slew 0.75
-set repair_wire_length 1000
+# Set the bounds that repair works to
+# Liberty allows 2.5 ns of slew at the slow corner. Detours and the
+# extraction added up to 60% to the load of nets that repair had left near
+# that limit (release run at commit 8cff119), so repair holds every net to
+# 1.5 ns, which stays within the limit with that excess (1.5 x 1.6 = 2.4).
+# A bound of 0.75 ns put 11,942 pins over it at the first global route of
+# the RTL of ac020d9 (1,416 at 1.5 ns), and repair on the global routes,
+# which routes again after every repeater, did not finish in 70 minutes.
+# Wires longer than 2,000 um are buffered: that is the wire a buf_2, the
+# weakest repair buffer, drives within the slew bound (0.44 pF with its
+# pins, at the slow corner's fitted 0.19 fF/um).
+set repair_slew 1.5
+set repair_wire_length 2000
 proc set_repair_bounds {} {
   set_max_transition $::repair_slew [current_design]
 }
