@@ -13,12 +13,14 @@
 
 source flow/platform.tcl
 source flow/fences.tcl
+source flow/dont_touch.tcl
 source flow/eco_route.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
 set input $::env(ANTENNAS_INPUT)
 set output $::env(ANTENNAS_OUTPUT)
 read_db $out/$input.odb
+set touch_nets [free_dont_touch_nets]
 load_rc
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -119,6 +121,7 @@ while {$nets_over > 0 && $passes < 3} {
   set report $reports/${output}_antennas_$passes.txt
   set nets_over [check_antennas -report_file $report]
 }
+keep_dont_touch_nets $touch_nets
 write_db $out/$output.odb
 if {![design_is_routed -verbose]} {
   error "antennas: nets are left unrouted"

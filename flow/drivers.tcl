@@ -18,6 +18,7 @@
 
 source flow/platform.tcl
 source flow/fences.tcl
+source flow/dont_touch.tcl
 source flow/eco_route.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
@@ -26,6 +27,8 @@ set output $::env(DRIVERS_OUTPUT)
 set slew_limit $::env(DRIVERS_SLEW)
 set cap_limit $::env(DRIVERS_CAP)
 read_db $out/$input.odb
+# The strong buffers may go on a reset tree net too (flow/dont_touch.tcl)
+set touch_nets [free_dont_touch_nets]
 load_rc
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -175,6 +178,7 @@ global_connect
 check_placement -verbose
 detailed_route -output_drc $reports/${output}_drc.rpt -drc_report_iter_step 5 -verbose 1
 global_connect
+keep_dont_touch_nets $touch_nets
 write_db $out/$output.odb
 if {![design_is_routed -verbose]} {
   error "drivers: nets are left unrouted"

@@ -4,6 +4,7 @@
 
 source flow/platform.tcl
 source flow/fences.tcl
+source flow/dont_touch.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
 set mode $::env(ECO_MODE)
@@ -251,7 +252,10 @@ if {$antennas > 0 && $::env(ECO_ANTENNAS)} {
     set removed [free_decaps $antenna_nets $reach_x $reach_y]
     puts "eco: removed $removed decap cells within $reach_x um and $reach_y um across rows of the gates of [expr {[llength $antenna_nets] / 2}] nets over the antenna ratio"
     set present [diode_set]
-    if {![catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]} {
+    set touch_nets [free_dont_touch_nets]
+    set failed [catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]
+    keep_dont_touch_nets $touch_nets
+    if {!$failed} {
       set repaired 1
       break
     }

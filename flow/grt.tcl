@@ -2,6 +2,7 @@
 
 source flow/platform.tcl
 source flow/fences.tcl
+source flow/dont_touch.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
 read_db $out/5_cts.odb
@@ -119,7 +120,9 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $reports
 
 # Repair antennas
 estimate_parasitics -global_routing
+set touch_nets [free_dont_touch_nets]
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+keep_dont_touch_nets $touch_nets
 
 # Fill the free sites with decap cells ahead of detailed routing
 # The kit's Activ and poly fill does not finish on a die this size, and the
