@@ -46,24 +46,57 @@ foreach corner {slow fast} {
 # The output pads and the SRAM outputs are judged against the board load
 # and the macro's own table in sign-off, so they are counted apart. The
 # report leaves the slack column blank where a fanout misses by one.
-foreach corner {slow fast} {
-  set drv [file rootname $::env(TIMING_REPORT)]_drv_$corner.txt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner -no_line_splits > $drv
-  set text [exec cat $drv]
-  set misses 0
+# A fanout miss counts the loads other than antenna diodes: sign-off read
+# a fanout of 8 on fanout30934, whose net had 24 loads with its diodes
+# (release run at commit 8cff119), and diodes that antenna repair puts on
+# a reset tree net are no load that repair can move.
+proc count_misses {text} {
+  set misses {}
   set excepted 0
   foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+(?:-\S+\s+)?\(VIOLATED\)} $text] {
     if {[string match */A_DOUT* $pin] || [string match pad_*/pad $pin]} {
       incr excepted
     } else {
-      incr misses
+      lappend misses $line
     }
   }
-  if {$misses + $excepted != [regexp -all {\(VIOLATED\)} $text]} {
-    error "mode_timing: a line of $drv was not read"
+  if {[llength $misses] + $excepted != [regexp -all {\(VIOLATED\)} $text]} {
+    error "mode_timing: a line of a report was not read"
   }
-  puts $handle "electrical_${corner} $misses"
-  puts $handle "electrical_${corner}_excepted $excepted"
+  return [list $misses $excepted]
+}
+foreach corner {slow fast} {
+  set drv [file rootname $::env(TIMING_REPORT)]_drv_$corner.txt
+  report_check_types -max_slew -max_capacitance -violators -corner $corner -no_line_splits > $drv
+  lassign [count_misses [exec cat $drv]] misses excepted
+  set fanout_report [file rootname $::env(TIMING_REPORT)]_fanout_$corner.txt
+  report_check_types -max_fanout -violators -corner $corner -no_line_splits > $fanout_report
+  lassign [count_misses [exec cat $fanout_report]] fanout_lines fanout_excepted
+  set fanout 0
+  set diode_only 0
+  foreach line $fanout_lines {
+    if {![regexp {^(\S+)\s+(\d+)\s+(\d+)} $line -> pin limit count]} {
+      error "mode_timing: unreadable fanout line in $fanout_report: $line"
+    }
+    set driver [get_pins -quiet $pin]
+    if {![llength $driver]} {
+      error "mode_timing: no pin $pin in the design"
+    }
+    set loads 0
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      incr fanout
+    } else {
+      incr diode_only
+    }
+  }
+  puts $handle "electrical_${corner} [expr {[llength $misses] + $fanout}]"
+  puts $handle "electrical_${corner}_excepted [expr {$excepted + $fanout_excepted}]"
+  puts $handle "electrical_${corner}_fanout_with_diodes $diode_only"
 }
 close $handle
 puts [exec cat $::env(TIMING_REPORT)]
