@@ -55,6 +55,11 @@ proc find_cell {name} {
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
   }
+  if {$inst eq "NULL"} {
+    # and a slash within a name (clock tree buffers named after a gated
+    # clock net, such as clkbuf_4_4__f_core.engine.lane[4].correlator/gated_clk)
+    set inst [$block findInst [string map {[ \\[ ] \\] / \\/} $name]]
+  }
   return $inst
 }
 

@@ -78,6 +78,11 @@ foreach {line name} $pins {
     set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
   }
   if {$inst eq "NULL"} {
+    # and a slash within a name, as in the clock tree's buffers named after
+    # a gated clock net (clkbuf_4_4__f_core.engine.lane[4].correlator/gated_clk)
+    set inst [$block findInst [string map {[ \\[ ] \\] / \\/} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
     error "drivers: the report names an unknown instance in $name"
   }
   set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
