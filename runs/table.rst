@@ -148,3 +148,19 @@ Runs
      - 57 (placement estimate)
      - not run
      - 1,485,253 (placed)
+   * - First global route of the tree database at 12bf7ff, measured again (runs/18)
+     - global route, timed on the estimate
+     - -3.290 (estimate)
+     - -427.7
+     - not measured
+     - 0
+     - not run
+     - not measured
+   * - Release run of the flow at 1baa63d, clean clone (runs/18, eight threads)
+     - modes stage, all three modes clean on the flow's extraction
+     - +0.216 (flow extraction)
+     - 0
+     - +0.050 fast, every mode (flow extraction)
+     - 0
+     - not run
+     - 1,539,645

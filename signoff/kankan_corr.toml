@@ -61,10 +61,10 @@ reason = "the front-end word is held for 16 fe_clk cycles and captured into the 
 
 [[crossing]]
 scheme = "static"
-from = ["core.spi.spi_request_data[*]_reg"]
+from = ["core.spi.*_reg"]
 to = ["scan_out"]
 modes = ["func", "bist"]
-reason = "scan_out[2] follows the last flip-flop of its chain, an SPI request register, and nobody samples it outside shift"
+reason = "scan_out[2] follows the last flip-flop of its chain, which stitching by location takes from the SPI branch (an SPI request register at commit 8cff119, a shift register bit at 1baa63d), and nobody samples it outside shift"
 
 [[crossing]]
 scheme = "qualified"

@@ -24,12 +24,17 @@ last layout that sign-off judged, and the targets table gives its figures.
 Since then the SRAM outputs reach their registers through buffers only
 (runs/14), the chip ports are drawn on the bond pads' Metal5, where
 sign-off's routing, LVS and DRC pass on a copy of that layout (runs/15),
-and the flow has changed by class of miss (runs/17): the layer RC fitted
-to the extraction, per corner, in every stage; tighter slew and wire
-bounds and no buf_1 in repair; sized reset trees that later repair leaves
-alone; and a modes stage that repeats ECO rounds until `func`, `shift` and
-`bist` are clean at both corners. No release run has used these changes
-yet. The misses stand in signoff/pending with their figures.
+and the flow has changed by class of miss (runs/17, runs/18): the layer RC
+fitted to the extraction, per corner, in every stage; a slew bound of
+1.5 ns and a wire bound of 2,000 um from placement on, and no buf_1 in
+repair; sized reset trees that later repair leaves alone; repair on the
+global routes without the router's rip-up rounds after every repeater; and
+a modes stage that repeats ECO rounds until `func`, `shift` and `bist` are
+clean at both corners. A release run of the changed flow, from a clean
+clone at commit ed82bab (runs/18), routed with its global-route estimate
+within 0.27 ns of the extracted setup slack. The sign-off run of that
+layout has not been made, so the misses stand in signoff/pending with the
+figures of 8cff119.
 
 RTL freeze: the RTL was frozen at commit b4cb455. Commit ac020d9 changed it
 after the freeze, because the floorplan and layout checks found a hold
