@@ -25,53 +25,78 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -macro_clustering_size 4 -distance_between_buffers 200 -balance_levels -repair_clock_nets \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -apply_ndr none
 
-# Give a leaf buffer to each register on a trunk net
+# Give a leaf buffer to each group of far sinks on a tree net
 # The builder hung a few lane registers straight on a trunk buffer 800 um
-# away, whose wire then gave their clock pins 200 ps of slew. The SRAM
-# clock pins stay where the builder put them, early and on one net.
+# away, whose wire then gave their clock pins 200 ps of slew. In the
+# release run at commit 1baa63d one leaf net drove the A_CLK pins of sbuf0
+# and dump 1,450 um apart, and one branch net of fe_clk drove sinks about
+# 1,000 um apart, which sign-off read at up to 272 ps of slew at the
+# typical corner (150 ps allowed). Sinks, registers and SRAM clock pins
+# alike, farther than 100 um from the buffer that drives them are grouped
+# by distance (within 60 um of a group's first sink), and each group gets
+# a buffer of its own at its first sink: buf_8 for an SRAM, buf_4 else.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 set leaves 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
     continue
   }
-  set buffers 0
-  set registers {}
+  set box [$driver getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set groups {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set master [[$iterm getInst] getMaster]
-    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
-      incr buffers
-    } elseif {![$master isBlock]} {
-      lappend registers $iterm
+    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]] ||
+        [string match sg13g2_antennanp [$master getName]]} {
+      continue
     }
-  }
-  if {$buffers == 0} {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] dx dy
-  foreach iterm $registers {
-    lassign [[$iterm getInst] getLocation] x y
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {abs($x - $dx) + abs($y - $dy) < 100.0 * $dbu} {
       continue
     }
-    set leaf [odb::dbInst_create $block $leaf_master "clkbuf_trunk_leaf_$leaves"]
-    set branch [odb::dbNet_create $block "clknet_trunk_leaf_$leaves"]
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] gx gy members
+      if {abs($x - $gx) + abs($y - $gy) < 60.0 * $dbu} {
+        lset groups $index [list $gx $gy [concat $members [list $iterm]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  foreach group $groups {
+    lassign $group gx gy members
+    set size 4
+    foreach iterm $members {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set size 8
+      }
+    }
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_$size] "clkbuf_far_leaf_$leaves"]
+    set branch [odb::dbNet_create $block "clknet_far_leaf_$leaves"]
     $branch setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $branch
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $branch
+    }
     [$leaf findITerm X] connect $branch
     [$leaf findITerm A] connect $net
-    $leaf setLocation $x $y
+    $leaf setLocation $gx $gy
     $leaf setPlacementStatus PLACED
     incr leaves
   }
 }
-puts "cts: $leaves registers on trunk nets got a leaf buffer"
+puts "cts: $leaves groups of far sinks on tree nets got a leaf buffer"
 
 # Legalize the clock buffers
 estimate_parasitics -placement

@@ -260,3 +260,63 @@ eight threads the stages took 10,633 s in all (177 minutes) from the clean
 clone to ``6_final.gds``, besides the work lost to the two stops.
 
 The picture is ``layout_release_1baa63d.png``, the final database.
+
+Sign-off on the final layout
+----------------------------
+
+The whole sign-off run was not made. Two runs with ``--only``, each in a
+folder of its own, judged the final layout of the release run on eight
+and seven cores: DRC alone, and every logic, layout and timing check with
+LVS and gate simulation (the function checks pass in CI on the same RTL).
+The second gave:
+
+::
+
+   PASS  size, structure, antenna, equiv, placement, parasitics, corners, grid, sdc,
+         constrained, exceptions, macros, power, gatesim, ir, rtl, routing
+   FAIL  slack        57 of 58 items passed: nothing fails under the pending row kankan_corr:slack: remove the row
+   FAIL  electrical   28 of 29 items passed: nothing fails under the pending row kankan_corr:electrical: remove the row
+   FAIL  crossings    11 of 14 items passed
+   FAIL  clocks       24 of 27 items passed
+         fail slew/func/typ_1p20V_25C: 272.48 ps (at most 150), core.fe_reset_sync.chain0[1]_reg/CLK; 10 of 10585 pins over
+
+Setup, hold, recovery, removal and the electrical limits pass in every
+mode at every corner, so the two pending rows went. Sign-off notes that
+antenna diodes count as capacitance and not as fanout, as
+``mode_timing.tcl`` now counts them.
+
+Crossings failed on the end of scan chain 2: stitching by location ended
+it on ``core.spi.shift_out[47]_reg`` in this placement, where the listed
+static crossing into ``scan_out`` named the SPI request registers that had
+ended it at 8cff119. The entry now names any SPI register, with the
+reason; crossings alone, run again, passed 14 of 14.
+
+Clock slew at the typical corner
+--------------------------------
+
+Ten sinks read over the 150 ps allowed at the typical corner, on two nets
+of the tree. ``clknet_leaf_6_core.bist.clk``, one buf_8, drove the A_CLK
+pins of ``sbuf0`` and ``dump``, 1,450 um apart across the die (0.35 pF
+with the SRAM diodes); ``clknet_5_20_0_core.fe_clock``, one buf_8, drove
+the fe_clk reset synchronizer beside the dump collar and the sample
+counters about 1,000 um away, with 5 antenna diodes (0.26 pF). The step
+after the tree builder gave a leaf buffer only to registers on nets that
+also drive buffers, and left the SRAM clock pins on their net.
+
+It now groups every sink, SRAM clock pins included, that lies over 100 um
+from the buffer that drives it, by distance (60 um), and gives each group
+a buffer of its own (buf_8 for an SRAM). On the placed database of the
+release run, timed on the placement estimate at the slow corner:
+
+=====================================  ===============  ===============
+After the tree                         release run      with the change
+=====================================  ===============  ===============
+groups or registers given a buffer     77 registers     94 groups
+worst sink slew, slow                  0.387 ns         0.168 ns
+sinks over 0.2 ns, slow                8                0
+setup, slow, after repair              +0.085 ns        +0.054 ns
+hold, slow and fast, after repair      +0.091, +0.043   +0.110, +0.044
+=====================================  ===============  ===============
+
+The change has been judged at the clock tree only; it is in the flow for
+the next release run, and the pending row stands until sign-off passes.
