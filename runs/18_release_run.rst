@@ -274,14 +274,22 @@ The second gave:
 
    PASS  size, structure, antenna, equiv, placement, parasitics, corners, grid, sdc,
          constrained, exceptions, macros, power, gatesim, ir, rtl, routing
+   PASS  lvs          22 of 22 items passed, 2229 s
+   ERROR goals        1 of 3 items passed: this run measured no figure bench_block_cycles (nor bench_bist_cycles)
    FAIL  slack        57 of 58 items passed: nothing fails under the pending row kankan_corr:slack: remove the row
    FAIL  electrical   28 of 29 items passed: nothing fails under the pending row kankan_corr:electrical: remove the row
    FAIL  crossings    11 of 14 items passed
    FAIL  clocks       24 of 27 items passed
          fail slew/func/typ_1p20V_25C: 272.48 ps (at most 150), core.fe_reset_sync.chain0[1]_reg/CLK; 10 of 10585 pins over
 
-Setup, hold, recovery, removal and the electrical limits pass in every
-mode at every corner, so the two pending rows went. Sign-off notes that
+The goals item errs because the bench, whose figures two goals read, was
+left out of the run; the die area goal passes (8.7825e6 um2). Sign-off's
+figures: setup +0.202 ns, hold +0.046 ns (fast corner; +0.112 ns at the
+typical one), power 88.09 mW in ``func`` at the typical corner, static
+drop 0.91% on VSS and 0.88% on VDD. Setup, hold, recovery, removal and
+the electrical limits pass in every mode at every corner, so the two
+pending rows went. The largest clock port skew is 1.02 ns of the 1.5 ns
+allowed, in ``shift`` at the slow corner. Sign-off notes that
 antenna diodes count as capacitance and not as fanout, as
 ``mode_timing.tcl`` now counts them.
 

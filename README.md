@@ -9,32 +9,32 @@ checksum found wrong. Seven 512x64 SRAMs hold the sample buffers, the channel
 states and the dump records, with SEC-DED on the last two, memory BIST and
 three scan chains. The chip sits in a 48-pad ring.
 
-![Release run at 8cff119, routed](runs/layout_fourth_pass.png)
+![Release run at 1baa63d, routed](runs/layout_release_1baa63d.png)
 
-The design is **not signed off**. Two release runs have taken it from a
-clean checkout to a GDS with seal ring, bond pads and metal fill and through
-the whole sign-off run in all three modes: runs/09, and the run at commit
-1109557 (runs/11 and runs/12), which ended SIGNOFF OPEN with DRC and LVS
-passing. A third, at commit 8cff119, took that run's ECO database through
-a drivers stage and an antenna stage and through the whole sign-off run
-(runs/12). It ended SIGNOFF OPEN: DRC, LVS, antennas, clocks and crossings
-pass; slack, electrical and the routing top layer are open. That is the
-last layout that sign-off judged, and the targets table gives its figures.
+The design is **not signed off**. Three release runs took it from a clean
+checkout to a GDS with seal ring, bond pads and metal fill and through the
+whole sign-off run in all three modes (runs/09; commit 1109557, runs/11
+and runs/12; commit 8cff119, runs/12), each ending SIGNOFF OPEN with DRC
+and LVS passing.
 
-Since then the SRAM outputs reach their registers through buffers only
-(runs/14), the chip ports are drawn on the bond pads' Metal5, where
-sign-off's routing, LVS and DRC pass on a copy of that layout (runs/15),
-and the flow has changed by class of miss (runs/17, runs/18): the layer RC
-fitted to the extraction, per corner, in every stage; a slew bound of
-1.5 ns and a wire bound of 2,000 um from placement on, and no buf_1 in
-repair; sized reset trees that later repair leaves alone; repair on the
-global routes without the router's rip-up rounds after every repeater; and
-a modes stage that repeats ECO rounds until `func`, `shift` and `bist` are
-clean at both corners. A release run of the changed flow, from a clean
-clone at commit ed82bab (runs/18), routed with its global-route estimate
-within 0.27 ns of the extracted setup slack. The sign-off run of that
-layout has not been made, so the misses stand in signoff/pending with the
-figures of 8cff119.
+The flow has since changed by class of miss (runs/14 to runs/18): SRAM
+outputs reach their registers through buffers only; the chip ports are
+drawn on the bond pads' Metal5; the layer RC is fitted to the extraction,
+per corner, in every stage; repair holds nets to 1.5 ns of slew and
+2,000 um of wire from placement on, with no buf_1; the reset trees are
+sized and kept from later repair; repair on the global routes no longer
+reroutes the die after every repeater; and a modes stage repeats ECO rounds
+until `func`, `shift` and `bist` are clean at both corners. The release
+run of that flow at commit 1baa63d (runs/18), from a clean clone on eight
+threads, routed with its global-route estimate within 0.27 ns of the
+extracted setup slack and ended with every mode clean on the flow's own
+extraction. Sign-off has judged that layout with `--only` runs, not in one
+whole run: setup, hold, recovery, removal, electrical, crossings, LVS (22
+of 22 items) and every logic and layout check pass; DRC was still running
+at this writing. The clock slew at the typical corner does not (272 ps against 150 ps on 10 sinks), the one row in
+signoff/pending. A change to the clock tree stage that takes those sinks
+off the long nets is in the flow and has been judged at the clock tree
+only; the next release run is its test.
 
 RTL freeze: the RTL was frozen at commit b4cb455. Commit ac020d9 changed it
 after the freeze, because the floorplan and layout checks found a hold
@@ -47,9 +47,9 @@ report, a review or a failing test.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| `clk` setup, slow corner | 120 MHz, WNS at least 0 | -0.113 ns, 17 endpoints (release run at 8cff119); -0.639 ns at 1109557; -3.074 ns on the second pass | sign-off, runs/12, runs/11, runs/10 |
-| hold | at least 0 | -0.103 ns in `shift` at the fast corner, 18 endpoints, and -0.056 ns at the typical one (release run at 8cff119: drive buffers made front-end word paths faster, and no `shift` round ran after them); met in every mode at 1109557 and on the second pass | sign-off, runs/09 to runs/12 |
-| recovery | at least 0 | -0.158 ns, 8 endpoints from the reset synchronizer into the dump collar, through a buf_1 of the last ECO round (release run at 8cff119); -0.600 ns at 1109557; -1.248 ns on the second pass | sign-off, runs/12, runs/11, runs/10 |
+| `clk` setup, slow corner | 120 MHz, WNS at least 0 | +0.202 ns in every mode (release run at 1baa63d, sign-off's slack check in a run with `--only`); -0.113 ns at 8cff119, -0.639 ns at 1109557 | sign-off, runs/18, runs/12, runs/11 |
+| hold | at least 0 | +0.046 ns at the fast corner and +0.112 ns at the typical one, in every mode (release run at 1baa63d, sign-off with `--only`); -0.103 ns in `shift` at 8cff119 | sign-off, runs/18, runs/12 |
+| recovery | at least 0 | +1.703 ns at the slow corner, removal +0.692 ns at the fast one (release run at 1baa63d, the flow's extraction; sign-off's slack check passes); -0.158 ns at 8cff119 | `flow/mode_timing.tcl`, sign-off, runs/18, runs/12 |
 | placed setup, slow | within 5% of the period | +0.008 ns, ideal clocks | runs/07 |
 | block time | at most 116,000 cycles | 115,556 cycles, worst block of the workload run (block 0: every channel initialized, a seventh pass, a dump pending on every lane at every pass end), 444 under the target; the specification's budget now takes the measured writer and loads | sign-off bench, `make bench-phases`, runs/13 |
 | memory BIST | under 30,000 cycles | 10,251 cycles; passes in netlist simulation, and on the final netlist of the release run at 8cff119 (`make bist-final`, zero delay) | sign-off bench and gatesim, runs/08, runs/16 |
@@ -59,10 +59,10 @@ report, a review or a failing test.
 | utilization | 52% | 51.4% of the core less the reserved corner (50.5% of the whole core, sign-off's figure); cells 1.476 mm2, macros 1.051 mm2 | runs/08 |
 | die and core | fixed at RTL freeze from 52%; die area at most 8,783,000 um2 | die 2,963.52 um (8,782,451 um2), core 2,237.76 um, set in the floorplan; the floorplan prints the utilization they give, 50.8% with the expected growth at ac020d9 | runs/08, runs/17 |
 | scan chains | three, within 10% | 3,527, 3,528 and 3,528 flip-flops, shift simulation passes | `make scan-shift`, runs/07 |
-| global route overflow | none | 0 | runs/08 |
-| power, static IR drop | 3% per rail | 88.0 mW and 0.92% in `func`, 116.7 mW and 1.30% in `bist` (release run at 8cff119) | sign-off, `make power-bist`, runs/10 to runs/12 |
+| global route overflow | none | 0, and the estimate there within 0.27 ns of the extracted setup slack (release run at 1baa63d) | runs/18 |
+| power, static IR drop | 3% per rail | 88.1 mW in `func`, drop 0.91% on VSS and 0.88% on VDD (release run at 1baa63d, sign-off with `--only`); 116.7 mW and 1.30% in `bist` at 8cff119 (`make power-bist` not run on 1baa63d) | sign-off, `make power-bist`, runs/18, runs/12 |
 | DRC, LVS | clean | both pass in the release run at 8cff119 (DRC in 5,619 s); both pass at 1109557 and on the second pass (density and pad exit rules included) | sign-off, runs/10 to runs/12 |
-| antennas | none | 0 (release run at 8cff119, sign-off's antenna check passes); 9 nets at 1109557, 12 on the second pass | sign-off, runs/09 to runs/12 |
+| antennas | none | 0 (release run at 1baa63d, sign-off's antenna check passes; 8cff119 too) | sign-off, runs/18, runs/12 |
 
 The design is one flat level, so its flat timing is the sign-off timing itself.
 
@@ -75,11 +75,8 @@ netlists, the Murphi models, the flow from synthesis to GDS with drivers, modes 
 the scan shift simulation, the four-state reset simulation and the layout
 checks.
 
-Open, each in signoff/pending (release run at 8cff119): setup and recovery
-at the slow corner and hold in `shift`, and 45 slew and 2 capacitance
-misses, most on one reset-tree net that a buf_1 of the last ECO round
-drives. The flow changes of runs/17 address each of them, but have not yet
-reached a routed database. The cell count is 2.6 times the plan. The worst
+Open: no whole sign-off run has judged the layout of 1baa63d, and its
+clock slew at the typical corner misses (signoff/pending). The cell count is 2.6 times the plan. The worst
 block, with a seventh pass and initialization on every channel, measures
 115,556 cycles, 444 under the target (runs/13); at ten lanes the measured
 per-lane rates leave no margin (an estimate, since the model and the bench
@@ -111,7 +108,7 @@ Other targets:
 | `make model` | the Murphi models (outside CI, needs the Debian package `rumur`) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make cts`, `grt`, `route`, `drivers`, `modes`, `antennas`, `finish`, `gds`, `final` | back-end stages to 6_final.odb and 6_final.gds: on the routed database `drivers` gives each output over 1.5 ns of slew or 0.30 pF at the slow corner a strong buffer or size, `modes` times `func`, `shift` and `bist` at both corners on extracted parasitics and runs ECO rounds in the failing mode until all are clean (at most four), `antennas` puts diodes beside the gates still over the antenna ratio, and `finish` times all three modes again for the record |
-| `make signoff` | every stage to GDS, the whole sign-off run and the own checks below, then the pad list check and the hand-off views (outside CI; on eight threads the release run at 1109557 took 164 minutes to GDS and 130 more for the sign-off run and the own checks, and the stages added at 8cff119 took 73 minutes on its ECO database); `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
+| `make signoff` | every stage to GDS, the whole sign-off run and the own checks below, then the pad list check and the hand-off views (outside CI; on eight threads the stages of the release run at 1baa63d took 177 minutes to GDS, and the sign-off run with the own checks at 8cff119 about two hours more); `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
 | `make scan-shift`, `scan-shift-final` | shift patterns through every chain of the placed or final netlist (Icarus) |
 | `make xprop` | four-state reset simulation of the RTL: no output unknown after reset (Icarus) |
 | `make check-layout` | the floorplan and scan targets on a routed database and its GDS |
