@@ -326,5 +326,10 @@ setup, slow, after repair              +0.085 ns        +0.054 ns
 hold, slow and fast, after repair      +0.091, +0.043   +0.110, +0.044
 =====================================  ===============  ===============
 
-The change has been judged at the clock tree only; it is in the flow for
-the next release run, and the pending row stands until sign-off passes.
+The release folder, moved on to commit 12c11b9, ran the tree and global
+route again with the change (the stages before them kept, their inputs
+unchanged). Global route took 999 s, with 0 overflow, and read setup
+-0.013 ns (one endpoint) and hold +0.026 ns at the fast corner on the
+estimate, against -0.139 and +0.016 ns at 1baa63d. Detailed routing had
+started when this record was written. The clock slew of that layout has
+not been judged, and the pending row stands until sign-off passes.

@@ -11,11 +11,14 @@ three scan chains. The chip sits in a 48-pad ring.
 
 ![Release run at 1baa63d, routed](runs/layout_release_1baa63d.png)
 
-The design is **not signed off**. Three release runs took it from a clean
+The design is **not signed off**. Two release runs took it from a clean
 checkout to a GDS with seal ring, bond pads and metal fill and through the
-whole sign-off run in all three modes (runs/09; commit 1109557, runs/11
-and runs/12; commit 8cff119, runs/12), each ending SIGNOFF OPEN with DRC
-and LVS passing.
+whole sign-off run in all three modes: runs/09, and the run at commit
+1109557 (runs/11 and runs/12), which ended SIGNOFF OPEN with DRC and LVS
+passing. A third, at commit 8cff119, took that run's ECO database through
+a drivers stage and an antenna stage and through the whole sign-off run,
+and ended SIGNOFF OPEN on slack, electrical and the routing top layer
+(runs/12).
 
 The flow has since changed by class of miss (runs/14 to runs/18): SRAM
 outputs reach their registers through buffers only; the chip ports are
@@ -23,15 +26,17 @@ drawn on the bond pads' Metal5; the layer RC is fitted to the extraction,
 per corner, in every stage; repair holds nets to 1.5 ns of slew and
 2,000 um of wire from placement on, with no buf_1; the reset trees are
 sized and kept from later repair; repair on the global routes no longer
-reroutes the die after every repeater; and a modes stage repeats ECO rounds
+sets off the router's rip-up rounds and a legalization of the whole die
+as its repeaters accumulate; and a modes stage repeats ECO rounds
 until `func`, `shift` and `bist` are clean at both corners. The release
 run of that flow at commit 1baa63d (runs/18), from a clean clone on eight
 threads, routed with its global-route estimate within 0.27 ns of the
 extracted setup slack and ended with every mode clean on the flow's own
 extraction. Sign-off has judged that layout with `--only` runs, not in one
-whole run: setup, hold, recovery, removal, electrical, crossings, LVS (22
-of 22 items) and every logic and layout check pass; DRC was still running
-at this writing. The clock slew at the typical corner does not (272 ps against 150 ps on 10 sinks), the one row in
+whole run: setup, hold, recovery, removal, electrical, crossings, gate
+simulation, LVS (22 of 22 items) and every logic and layout check pass;
+DRC was still running at this writing. The clock slew at the typical
+corner does not (272 ps against 150 ps on 10 sinks), the one row in
 signoff/pending. A change to the clock tree stage that takes those sinks
 off the long nets is in the flow and has been judged at the clock tree
 only; the next release run is its test.
@@ -76,7 +81,13 @@ the scan shift simulation, the four-state reset simulation and the layout
 checks.
 
 Open: no whole sign-off run has judged the layout of 1baa63d, and its
-clock slew at the typical corner misses (signoff/pending). The cell count is 2.6 times the plan. The worst
+clock slew at the typical corner misses (signoff/pending); the clock tree
+change meant to close it has not yet reached a routed layout. The own
+checks of `make signoff` (scan shift and the layout check on the final
+netlist, BIST power, the pad list and the hand-off views) have not run on
+that layout. About 400 nets still detour around the SRAM columns, which
+repair buffers rather than avoids (runs/18). The cell count is 2.6 times
+the plan. The worst
 block, with a seventh pass and initialization on every channel, measures
 115,556 cycles, 444 under the target (runs/13); at ten lanes the measured
 per-lane rates leave no margin (an estimate, since the model and the bench
