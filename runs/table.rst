@@ -164,3 +164,11 @@ Runs
      - 0
      - not run
      - 1,539,645
+   * - Clock tree change at 12c11b9, release folder moved on (runs/18, eight threads)
+     - global route; detailed route started
+     - -0.013 (estimate)
+     - -0.013
+     - +0.026 fast (estimate)
+     - 0
+     - not run
+     - not measured
