@@ -1,5 +1,5 @@
 Release run at 1baa63d: repair on the global routes, and the changed flow to routing
-===================================================================================
+====================================================================================
 
 runs/17 left the changed flow stopped at global route: repair on the
 global routes of the RTL of ac020d9 ran for over 70 minutes without
