@@ -282,6 +282,12 @@ The second gave:
    FAIL  clocks       24 of 27 items passed
          fail slew/func/typ_1p20V_25C: 272.48 ps (at most 150), core.fe_reset_sync.chain0[1]_reg/CLK; 10 of 10585 pins over
 
+The DRC run passed:
+
+::
+
+   PASS  drc          3 of 3 items passed, 4151 s
+
 The goals item errs because the bench, whose figures two goals read, was
 left out of the run; the die area goal passes (8.7825e6 um2). Sign-off's
 figures: setup +0.202 ns, hold +0.046 ns (fast corner; +0.112 ns at the

@@ -34,8 +34,8 @@ threads, routed with its global-route estimate within 0.27 ns of the
 extracted setup slack and ended with every mode clean on the flow's own
 extraction. Sign-off has judged that layout with `--only` runs, not in one
 whole run: setup, hold, recovery, removal, electrical, crossings, gate
-simulation, LVS (22 of 22 items) and every logic and layout check pass;
-DRC was still running at this writing. The clock slew at the typical
+simulation, DRC (in 4,151 s), LVS (22 of 22 items) and every logic and
+layout check pass. The clock slew at the typical
 corner does not (272 ps against 150 ps on 10 sinks), the one row in
 signoff/pending. A change to the clock tree stage that takes those sinks
 off the long nets is in the flow and has been judged at the clock tree
@@ -66,7 +66,7 @@ report, a review or a failing test.
 | scan chains | three, within 10% | 3,527, 3,528 and 3,528 flip-flops, shift simulation passes | `make scan-shift`, runs/07 |
 | global route overflow | none | 0, and the estimate there within 0.27 ns of the extracted setup slack (release run at 1baa63d) | runs/18 |
 | power, static IR drop | 3% per rail | 88.1 mW in `func`, drop 0.91% on VSS and 0.88% on VDD (release run at 1baa63d, sign-off with `--only`); 116.7 mW and 1.30% in `bist` at 8cff119 (`make power-bist` not run on 1baa63d) | sign-off, `make power-bist`, runs/18, runs/12 |
-| DRC, LVS | clean | both pass in the release run at 8cff119 (DRC in 5,619 s); both pass at 1109557 and on the second pass (density and pad exit rules included) | sign-off, runs/10 to runs/12 |
+| DRC, LVS | clean | both pass on the layout of the release run at 1baa63d (sign-off with `--only`, DRC in 4,151 s, LVS 22 of 22 items); both pass at 8cff119, at 1109557 and on the second pass (density and pad exit rules included) | sign-off, runs/18, runs/10 to runs/12 |
 | antennas | none | 0 (release run at 1baa63d, sign-off's antenna check passes; 8cff119 too) | sign-off, runs/18, runs/12 |
 
 The design is one flat level, so its flat timing is the sign-off timing itself.
