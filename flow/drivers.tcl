@@ -132,6 +132,38 @@ foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2} {
 }
 puts "drivers: $weak weak repeaters near failing paths"
 
+# Find the clock nets whose sinks' slew exceeds the clock bound
+# Sign-off holds each clock pin to 150 ps at the typical corner. In the
+# release run at commit 12c11b9 the routed tree net clknet_leaf_5 of clk,
+# a buf_8 beside the state0 SRAM, drove its clock pins 70 um away and a
+# far leaf buffer 520 um away, whose wire took 0.27 of the net's 0.30 pF:
+# the SRAM's A_CLK read 0.332 ns of slew at the slow corner, the clock
+# gate beside it 0.237 ns, where the clock tree's estimate had read at
+# most 0.168 ns. Every sink (a register's, clock gate's or SRAM's clock
+# pin) whose slew at the slow corner exceeds DRIVERS_CLOCK_SLEW marks its
+# net. The slow corner reads about 1.4 times the typical one (0.387 and
+# 0.272 ns on the worst sink of the release run at commit 1baa63d), so
+# the bound of 0.18 ns stands for about 0.13 ns at the typical corner.
+set clock_bound $::env(DRIVERS_CLOCK_SLEW)
+set clock_far [expr {$::env(DRIVERS_CLOCK_FAR) * $dbu}]
+set clock_nets [dict create]
+set clock_sinks_over 0
+foreach pin [get_pins -hierarchical -quiet {*/CLK */A_CLK */A_BIST_CLK}] {
+  if {[get_property $pin slew_max] <= $clock_bound} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  puts [format "drivers: clock pin %s slew %.3f ns on %s" [get_full_name $pin] \
+    [get_property $pin slew_max] [$net getName]]
+  incr clock_sinks_over
+  dict set clock_nets [$net getName] $net
+}
+puts "drivers: $clock_sinks_over clock pins over the clock bound, on [dict size $clock_nets] nets"
+
 # Give each driver strength
 # A buffer or an inverter takes the size of 8, or of 16 where it already
 # had 8; a logic cell or a flip-flop keeps its size and drives a buf_8
@@ -174,6 +206,63 @@ dict for {name driver} $drivers {
 }
 puts "drivers: $resized buffers and inverters resized, $inserted buffers inserted"
 
+# Split each marked clock net
+# The loads more than DRIVERS_CLOCK_FAR from the driver move to a new
+# buf_8 beside it, so that the near sinks see a short net and the long
+# wire hangs on a buffer of its own. Where the loads are all near or all
+# far, a buffer or an inverter driving the net takes the size of 16.
+set clock_split 0
+set clock_resized 0
+set buf8 [[ord::get_db] findMaster sg13g2_buf_8]
+dict for {name net} $clock_nets {
+  set driver [$net getFirstOutput]
+  set box [$driver getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set near {}
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $dx) + abs($y - $dy) > $clock_far} {
+      lappend far $iterm
+    } else {
+      lappend near $iterm
+    }
+  }
+  if {[llength $far] > 0 && [llength $near] > 0} {
+    set buffer [odb::dbInst_create $block $buf8 "clkbuf_split_$clock_split"]
+    set branch [odb::dbNet_create $block "clknet_split_$clock_split"]
+    $branch setSigType CLOCK
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm X] connect $branch
+    [$buffer findITerm A] connect $net
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "drivers: clock net $name split, [llength $far] far loads on clkbuf_split_$clock_split"
+    incr clock_split
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size] && $size < 16} {
+    replace_cell [$inst getName] sg13g2_${kind}_16
+    puts "drivers: clock net $name driver [$inst getName] sized to 16"
+    incr clock_resized
+  } else {
+    puts "drivers: clock net $name left as it is ($master, [llength $near] near and [llength $far] far loads)"
+  }
+}
+puts "drivers: $clock_split clock nets split, $clock_resized clock drivers resized"
+
 # Legalize and route the changes
 eco_legalize
 set nets [eco_unroute]
@@ -201,6 +290,10 @@ puts $handle "weak_repeaters $weak"
 puts $handle "nets_over_bound [dict size $drivers]"
 puts $handle "drivers_resized $resized"
 puts $handle "buffers_inserted $inserted"
+puts $handle "clock_slew_bound_ns $clock_bound"
+puts $handle "clock_pins_over_bound $clock_sinks_over"
+puts $handle "clock_nets_split $clock_split"
+puts $handle "clock_drivers_resized $clock_resized"
 puts $handle "nets_rerouted $nets"
 puts $handle "router_violations $violations"
 close $handle
