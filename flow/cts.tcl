@@ -98,6 +98,47 @@ foreach net [$block getNets] {
 }
 puts "cts: $leaves groups of far sinks on tree nets got a leaf buffer"
 
+# Put each SRAM's A_BIST_CLK on the net of its A_CLK
+# The architecture keeps the two pins on one clock net, since the macro's
+# model times A_DOUT from A_CLK only. The builder clusters macro clock pins
+# four at a time, and in the release run at commit 4082989 it had put
+# A_CLK and A_BIST_CLK of sbuf0 and of dump on different nets, which the
+# step above then gave leaf buffers of their own (the layout check's ties
+# and clock rows failed on both).
+set joined 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock [$inst findITerm A_CLK]
+  set bist [$inst findITerm A_BIST_CLK]
+  if {$clock eq "NULL" || $bist eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  if {[$bist getNet] ne [$clock getNet]} {
+    set old [$bist getNet]
+    $bist disconnect
+    $bist connect [$clock getNet]
+    incr joined
+    # A leaf buffer left with no load goes, with its net
+    if {$old ne "NULL"} {
+      set loads 0
+      foreach iterm [$old getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+      set driver [$old getFirstOutput]
+      if {$loads == 0 && $driver ne "NULL" && [string match clkbuf_far_leaf_* [[$driver getInst] getName]]} {
+        puts "cts: [[$driver getInst] getName] drove only that pin and is removed"
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $old
+      }
+    }
+  }
+}
+puts "cts: $joined SRAM A_BIST_CLK pins moved to the net of their A_CLK"
+
 # Legalize the clock buffers
 estimate_parasitics -placement
 join_fences
