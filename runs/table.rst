@@ -172,3 +172,11 @@ Runs
      - 0
      - not run
      - not measured
+   * - Release run at 4082989, clean clone, whole sign-off run (runs/19, eight threads)
+     - GDS and sign-off: SIGNOFF PASS; layout check fails (SRAM clock pins, utilization)
+     - +0.016 (sign-off)
+     - 0
+     - +0.047 fast, +0.088 typical (sign-off)
+     - 0
+     - 0
+     - 1,540,436
