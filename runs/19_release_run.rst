@@ -296,7 +296,17 @@ zero cell and wire delay, 1,891 s with the build):
 Not run or not judged
 ---------------------
 
-- The clock tree change of 24ec59f has not been routed or signed off.
+- The clock tree change of 24ec59f has not been routed or signed off. A
+  clean clone at 622b998 ran it through global route on eight threads: the
+  tree stage read the same figures as above (setup +0.054 ns, hold +0.130
+  and +0.042 ns), and global route (964 s, no overflow left) read setup
+  -0.063 ns after its second repair round but -0.435 ns (TNS -8.2 ns) on
+  the final route, with hold +0.001 ns at the fast corner. The worst path
+  runs through lane 3's code generator, where a nand3_1 (``_6976_``) drives
+  0.093 pF at 1.27 ns of slew, under the drivers stage's 1.5 ns bound. The
+  final route of runs/18 and of this record's run had read -0.139 and
+  -0.013 ns; how far the drivers and modes stages close this one was not
+  seen, since the session ended in detailed routing.
 - No channel or end placement for the detours around the SRAM columns was
   tried.
 - The cause of the difference between the global-route estimate in memory

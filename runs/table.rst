@@ -180,3 +180,11 @@ Runs
      - 0
      - 0
      - 1,540,436
+   * - Clock tree fix at 622b998 (24ec59f), clean clone (runs/19, eight threads)
+     - global route; detailed route started, stopped with the session
+     - -0.435 (estimate, final route; -0.063 after the second repair round)
+     - -8.2
+     - +0.001 fast (estimate)
+     - 0
+     - not run
+     - not measured
