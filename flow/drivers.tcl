@@ -132,6 +132,42 @@ foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2} {
 }
 puts "drivers: $weak weak repeaters near failing paths"
 
+# Add the weak logic cells on paths near failing
+# The final global route of the run at commit 622b998 gave a nand3_1 in
+# lane 3's code generator 0.093 pF at 1.27 ns of slew on the worst setup
+# path (-0.435 ns in the estimate), under the bound above. A logic cell
+# or flip-flop whose output slew exceeds DRIVERS_WEAK_SLEW and whose setup
+# slack is under DRIVERS_WEAK_SLACK takes the size of 2 where the library
+# has it, and otherwise drives a buf_8 at its output like the drivers
+# above. Clock gates, latches, delay cells and ties are left as they are.
+set logic_sized [dict create]
+set weak_logic 0
+foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_*" *] {
+  set master [get_property $cell ref_name]
+  if {[regexp {^sg13g2_(buf|inv|dly|tie|antenna|decap|fill|lgcp|slgcp|dl|sighold|ebufn|einvn)} $master]} {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    if {[get_property $pin slew_max] <= $::env(DRIVERS_WEAK_SLEW)
+        || [get_property $pin slack_max] >= $::env(DRIVERS_WEAK_SLACK)} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $drivers [$net getName]]} {
+      continue
+    }
+    incr weak_logic
+    set larger [regsub {_1$} $master _2]
+    if {$larger ne $master && [[ord::get_db] findMaster $larger] ne "NULL"} {
+      dict set logic_sized $cell $larger
+    } else {
+      dict set drivers [$net getName] $iterm
+    }
+  }
+}
+puts "drivers: $weak_logic weak logic outputs near failing paths, [dict size $logic_sized] of them sized to 2"
+
 # Find the clock nets whose sinks' slew exceeds the clock bound
 # Sign-off holds each clock pin to 150 ps at the typical corner. In the
 # release run at commit 12c11b9 the routed tree net clknet_leaf_5 of clk,
@@ -163,6 +199,11 @@ foreach pin [get_pins -hierarchical -quiet {*/CLK */A_CLK */A_BIST_CLK}] {
   dict set clock_nets [$net getName] $net
 }
 puts "drivers: $clock_sinks_over clock pins over the clock bound, on [dict size $clock_nets] nets"
+
+if {[info exists ::env(DRIVERS_LIST_ONLY)]} {
+  puts "drivers: DRIVERS_LIST_ONLY set, stopping before any change"
+  exit
+}
 
 # Give each driver strength
 # A buffer or an inverter takes the size of 8, or of 16 where it already
@@ -203,6 +244,9 @@ dict for {name driver} $drivers {
     $group addInst $buffer
   }
   incr inserted
+}
+dict for {cell larger} $logic_sized {
+  replace_cell $cell $larger
 }
 puts "drivers: $resized buffers and inverters resized, $inserted buffers inserted"
 
@@ -287,6 +331,8 @@ set handle [open $reports/${output}_summary.txt w]
 puts $handle "slew_bound_ns $slew_limit"
 puts $handle "capacitance_bound_pf $cap_limit"
 puts $handle "weak_repeaters $weak"
+puts $handle "weak_logic_outputs $weak_logic"
+puts $handle "weak_logic_sized [dict size $logic_sized]"
 puts $handle "nets_over_bound [dict size $drivers]"
 puts $handle "drivers_resized $resized"
 puts $handle "buffers_inserted $inserted"

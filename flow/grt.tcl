@@ -118,6 +118,27 @@ foreach {round margin} {1 0.3 2 0.2} {
 }
 global_route -congestion_iterations 30 -verbose -congestion_report_file $reports/grt_congestion_final.rpt
 
+# Repair again on the final routes
+# The final route lays every net again, and a net can take a longer way
+# than in the rounds: at commit 622b998 setup read -0.063 ns after round 2
+# and -0.435 ns (27 endpoints) on the final route, behind a nand3_1 in
+# lane 3's code generator that the new route gave 0.093 pF at 1.27 ns of
+# slew. The library has no larger nand3, and a round that only sized cells
+# left -0.435 ns. A last setup round on these routes may buffer too; the
+# changed nets are routed again in incremental mode, and the router
+# resolves any congestion this leaves itself, since it is not allowed here.
+estimate_parasitics -global_routing
+puts [format "grt: final route, slow setup WNS %.3f ns, fast hold WNS %.3f ns" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap
+join_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_final_repair.rpt
+estimate_parasitics -global_routing
+puts [format "grt: after repair on the final route, slow setup WNS %.3f ns, fast hold WNS %.3f ns" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+
 # Repair antennas
 estimate_parasitics -global_routing
 set touch_nets [free_dont_touch_nets]
