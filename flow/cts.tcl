@@ -20,10 +20,17 @@ set block [ord::get_db_block]
 # muxes on a branch of their own, which clocks the SRAMs about 1.2 ns ahead
 # of the registers and so gives the binding SRAM read path that much more
 # time. Level balancing keeps the gated lanes near the ungated registers.
+# The builder's dummy loads are left out. Built from the placed database
+# of commit 3c0dea0 without them, the tree took 75,514 um2 against 87,808
+# with them (the final layout of 4082989 held 248 buf_8, 306 inv_4, 247
+# inv_2 and 230 inv_1 dummy loads), and read the same clk arrivals at the
+# slow corner (2.884 to 3.955 ns against 2.883 to 3.955), and setup
+# +0.054 ns and hold +0.042 ns at the fast corner after repair, as with
+# them. The area counts against the utilization target.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 4 -distance_between_buffers 200 -balance_levels -repair_clock_nets \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -apply_ndr none
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -apply_ndr none -dont_use_dummy_load
 
 # Give a leaf buffer to each group of far sinks on a tree net
 # The builder hung a few lane registers straight on a trunk buffer 800 um

@@ -20,6 +20,7 @@ source flow/platform.tcl
 source flow/fences.tcl
 source flow/dont_touch.tcl
 source flow/eco_route.tcl
+source flow/weak_drivers.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
 set input $::env(DRIVERS_INPUT)
@@ -139,34 +140,19 @@ puts "drivers: $weak weak repeaters near failing paths"
 # or flip-flop whose output slew exceeds DRIVERS_WEAK_SLEW and whose setup
 # slack is under DRIVERS_WEAK_SLACK takes the size of 2 where the library
 # has it, and otherwise drives a buf_8 at its output like the drivers
-# above. Clock gates, latches, delay cells and ties are left as they are.
-set logic_sized [dict create]
+# above (flow/weak_drivers.tcl).
+set logic_sized {}
 set weak_logic 0
-foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_*" *] {
-  set master [get_property $cell ref_name]
-  if {[regexp {^sg13g2_(buf|inv|dly|tie|antenna|decap|fill|lgcp|slgcp|dl|sighold|ebufn|einvn)} $master]} {
-    continue
-  }
-  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-    if {[get_property $pin slew_max] <= $::env(DRIVERS_WEAK_SLEW)
-        || [get_property $pin slack_max] >= $::env(DRIVERS_WEAK_SLACK)} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [dict exists $drivers [$net getName]]} {
-      continue
-    }
-    incr weak_logic
-    set larger [regsub {_1$} $master _2]
-    if {$larger ne $master && [[ord::get_db] findMaster $larger] ne "NULL"} {
-      dict set logic_sized $cell $larger
-    } else {
-      dict set drivers [$net getName] $iterm
-    }
+foreach pair [weak_logic_outputs $::env(DRIVERS_WEAK_SLEW) $::env(DRIVERS_WEAK_SLACK) $drivers] {
+  lassign $pair iterm larger
+  incr weak_logic
+  if {$larger ne ""} {
+    lappend logic_sized $pair
+  } else {
+    dict set drivers [[$iterm getNet] getName] $iterm
   }
 }
-puts "drivers: $weak_logic weak logic outputs near failing paths, [dict size $logic_sized] of them sized to 2"
+puts "drivers: $weak_logic weak logic outputs near failing paths, [llength $logic_sized] of them sized to 2"
 
 # Find the clock nets whose sinks' slew exceeds the clock bound
 # Sign-off holds each clock pin to 150 ps at the typical corner. In the
@@ -245,8 +231,8 @@ dict for {name driver} $drivers {
   }
   incr inserted
 }
-dict for {cell larger} $logic_sized {
-  replace_cell $cell $larger
+foreach pair $logic_sized {
+  strengthen_output {*}$pair
 }
 puts "drivers: $resized buffers and inverters resized, $inserted buffers inserted"
 
@@ -332,7 +318,7 @@ puts $handle "slew_bound_ns $slew_limit"
 puts $handle "capacitance_bound_pf $cap_limit"
 puts $handle "weak_repeaters $weak"
 puts $handle "weak_logic_outputs $weak_logic"
-puts $handle "weak_logic_sized [dict size $logic_sized]"
+puts $handle "weak_logic_sized [llength $logic_sized]"
 puts $handle "nets_over_bound [dict size $drivers]"
 puts $handle "drivers_resized $resized"
 puts $handle "buffers_inserted $inserted"

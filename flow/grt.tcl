@@ -103,6 +103,8 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $reports
 # Pin swapping is left out: with the reset nets dont_touch since placement,
 # a swap on a gate that a reset net feeds stopped repair at global route
 # with ODB-0372 (disconnecting a pin of a dont_touch net).
+# The build folder outlives a run: a report of an earlier run must not count
+file delete -force {*}[glob -nocomplain $reports/grt_congestion*.rpt]
 estimate_parasitics -global_routing
 foreach {round margin} {1 0.3 2 0.2} {
   global_route -start_incremental -allow_congestion
@@ -116,28 +118,27 @@ foreach {round margin} {1 0.3 2 0.2} {
   puts [format "grt: after repair round %d, slow setup WNS %.3f ns, fast hold WNS %.3f ns" $round \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 }
-global_route -congestion_iterations 30 -verbose -congestion_report_file $reports/grt_congestion_final.rpt
-
-# Repair again on the final routes
-# The final route lays every net again, and a net can take a longer way
-# than in the rounds: at commit 622b998 setup read -0.063 ns after round 2
-# and -0.435 ns (27 endpoints) on the final route, behind a nand3_1 in
-# lane 3's code generator that the new route gave 0.093 pF at 1.27 ns of
-# slew. The library has no larger nand3, and a round that only sized cells
-# left -0.435 ns. A last setup round on these routes may buffer too; the
-# changed nets are routed again in incremental mode, and the router
-# resolves any congestion this leaves itself, since it is not allowed here.
-estimate_parasitics -global_routing
-puts [format "grt: final route, slow setup WNS %.3f ns, fast hold WNS %.3f ns" \
-  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap
-join_fences
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_final_repair.rpt
-estimate_parasitics -global_routing
-puts [format "grt: after repair on the final route, slow setup WNS %.3f ns, fast hold WNS %.3f ns" \
-  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+# Route again from the start only where the rounds left overflow
+# The router writes a round's congestion report only where overflow
+# remains (on the runs so far no report was written for an overflow-free
+# route). The final route lays every net again, and a net can then take a
+# longer way than in the rounds: at commit 622b998 setup read -0.063 ns
+# after round 2 and -0.435 ns (27 endpoints) on the final route, behind a
+# nand3_1 in lane 3's code generator whose output that route gave
+# 0.093 pF at 1.27 ns of slew, 223 um from the buf_8 that it drives. The
+# library has no larger nand3, and a setup repair round on the final
+# routes (commit 3c0dea0) left -0.455 ns; inserting buffers there under
+# incremental routing stopped with EST-0104. So the rounds' routes are
+# kept when they are free of overflow.
+if {[file exists $reports/grt_congestion_repair2.rpt]} {
+  puts "grt: overflow after the repair rounds, routing again from the start"
+  global_route -congestion_iterations 30 -verbose -congestion_report_file $reports/grt_congestion_final.rpt
+  estimate_parasitics -global_routing
+  puts [format "grt: final route, slow setup WNS %.3f ns, fast hold WNS %.3f ns" \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+} else {
+  puts "grt: no overflow after the repair rounds, their routes are kept"
+}
 
 # Repair antennas
 estimate_parasitics -global_routing
