@@ -188,3 +188,19 @@ Runs
      - 0
      - not run
      - not measured
+   * - Trials at 3c0dea0 from that clock tree database (runs/20, four threads)
+     - global route, rounds' routes kept (now on main); detailed route 0 violations
+     - -0.063 (estimate)
+     - -0.286
+     - +0.047 fast (estimate)
+     - 0
+     - 0 router; later stages not run
+     - not measured
+   * - Release run at 3c0dea0, same clone moved on (runs/20, eight threads)
+     - GDS; whole sign-off run started
+     - +0.230 (flow extraction)
+     - 0
+     - +0.045 fast, every mode (flow extraction)
+     - 0
+     - 0 router
+     - 1,542,734
