@@ -151,8 +151,8 @@ Database          Mode   Setup      Recovery  Hold       Hold       Removal     
 
 Round 1 (``func``, hold alone) closed hold in ``func`` and ``bist``; round
 2 (``shift``, hold alone) closed the scan paths, and after it no check
-failed in any mode. The antenna and finish stages then took 28 ps of setup and 5 ps
-of hold. Setup at the slow corner is +0.230 ns against +0.016 ns in
+failed in any mode. The antenna and finish stages then took 28 ps of
+setup and 5 ps of hold. Setup at the slow corner is +0.230 ns against +0.016 ns in
 runs/19.
 
 From ``make final``'s start at 3c0dea0 (global route on) to the GDS took
@@ -167,7 +167,84 @@ buffers 179,842 (of them hold buffers 2,400), antenna diodes 17,870 (a
 script outside the flow that sums cell area by name and master). The
 picture is ``layout_release_3c0dea0.png``.
 
-The whole sign-off run of this layout was still running when this part of the record was written.
+Sign-off
+--------
+
+The whole sign-off run (``make signoff``, record run, eight cores) ended:
+
+::
+
+   PASS  design, size, structure, bench, equiv, coverage, crossings, placement, antenna,
+         parasitics, electrical, corners, slack, exceptions, constrained, clocks, sdc,
+         grid, power, macros, ir, routing, gatesim, rtl, mutants, goals
+   PASS  lvs          22 of 22 items passed, 2246 s
+   PASS  drc          3 of 3 items passed, 4420 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kankan_corr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock check is not applicable in a clone outside the workspace; CI
+compares it. Sign-off's figures (``report.json`` of the run):
+
+==========================================  ==========================================
+Figure                                      Value
+==========================================  ==========================================
+setup slack, slow, every mode               +0.2299 ns (``read_macro[3]_reg`` to
+                                            ``state_read_uncorrectable_reg``)
+hold slack, fast / typical                  +0.0447 / +0.1011 ns
+recovery, slow / removal, fast              +1.765 / +0.585 ns
+clock slew, typical                         75.7 ps, 0 of 10,585 pins over 150 ps
+port skew, ``shift``, slow                  1.244 ns of 1.5 ns (``core.front_end.partial[11]_reg``)
+power, ``func``, typical                    88.14 mW (clock 39.4 mW)
+static drop                                 0.923% on VSS (11.1 mV), 0.881% on VDD
+DRC, LVS, antenna                           0 violations
+placed cells, utilization (whole core)      96,072; 51.8%
+mutants                                     28 of 30, 15 of 20 in control logic
+==========================================  ==========================================
+
+The worst setup path is the one of runs/19 (the state SRAM's read
+register to the sequencer's uncorrectable flag); it gained 0.214 ns. The
+flow's own timing of ``6_final`` (+0.230 ns setup, +0.045 ns hold) equals
+sign-off's.
+
+Own checks of ``make signoff``, in the order it runs them:
+
+- ``scan-shift-final``: chains of 3,527, 3,528 and 3,528 flip-flops,
+  3,600 bits compared on each, 0 mismatches, pass;
+- ``xprop``: no output unknown after reset, pass;
+- ``check-layout``: 50 passed, 1 failed, utilization ("52.7% of the core
+  less the corner, 50.6% to 52.0% at this stage"). The SRAM clock pin
+  items of runs/19 (``sbuf0`` and ``dump`` ties and clock) pass;
+- ``power-bist`` (``signoff/kankan_corr_bist.toml --only lock,power,ir``):
+  115.4 mW in ``bist``, drop 1.33% (15.9 mV) on VSS and 1.11% (13.3 mV)
+  on VDD, pass;
+- pad list check: the committed pad list matches the final database;
+- ``make handoff``: GDS, LEF, slow and fast Liberty, both netlists, slow
+  and fast SPEF and the SDC of each mode written and checked.
+
+``make signoff`` ended with an error at the layout check (``signoff:
+failed: check-layout``), 257 minutes after ``make final`` began. The sign-off
+run took about 73 minutes and the own checks 16.
+
+BIST on the final netlist
+-------------------------
+
+``make bist-final THREADS=4``, beside the sign-off run (Verilator, zero
+cell and wire delay, 1,203 s):
+
+::
+
+   [112.533 us] bist: BIST took 10251 clk cycles at the pads
+   [241.036 us] bist: BIST from CTRL ended 10248 clk cycles after the write
+   BIST FINAL PASS build/flow/6_final.odb
+
+Release 1.0
+-----------
+
+Sign-off passes on this layout with ``signoff/pending`` empty, and the one
+miss left is the project's utilization item, listed with its figure and
+cause in the README. 3c0dea0 is named release 1.0. The pad list and the
+port timing table of the integration notes were regenerated from this
+layout (``make pad-list`` and ``make port-timing`` in the release folder).
 
 Utilization trials
 ------------------

@@ -196,11 +196,11 @@ Runs
      - 0
      - 0 router; later stages not run
      - not measured
-   * - Release run at 3c0dea0, same clone moved on (runs/20, eight threads)
-     - GDS; whole sign-off run started
-     - +0.230 (flow extraction)
+   * - Release 1.0: release run at 3c0dea0, same clone moved on, whole sign-off run (runs/20, eight threads)
+     - GDS and sign-off: SIGNOFF PASS; layout check fails on utilization (52.7%)
+     - +0.230 (sign-off)
      - 0
-     - +0.045 fast, every mode (flow extraction)
+     - +0.045 fast, +0.101 typical (sign-off)
      - 0
-     - 0 router
+     - 0
      - 1,542,734
