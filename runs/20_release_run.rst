@@ -237,6 +237,19 @@ cell and wire delay, 1,203 s):
    [241.036 us] bist: BIST from CTRL ended 10248 clk cycles after the write
    BIST FINAL PASS build/flow/6_final.odb
 
+Sign-off's release run
+----------------------
+
+After the record run, ``signoff run signoff/kankan_corr.toml --release -j 6
+--out build/signoff/release`` ran in the same folder, beside the own
+checks for its first 16 minutes:
+
+::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kankan_corr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   (2,433 s)
+
 Release 1.0
 -----------
 
