@@ -85,7 +85,7 @@ report, a review or a failing test.
 | die and core | fixed at RTL freeze from 52%; die area at most 8,783,000 um2 | die 2,963.52 um (8,782,451 um2), core 2,237.76 um, set in the floorplan; the floorplan prints the utilization they give, 50.8% with the expected growth at ac020d9 | runs/08, runs/17 |
 | scan chains | three, within 10% | 3,527, 3,528 and 3,528 flip-flops; shift simulation of the final netlist of the release run at 3c0dea0 passes | `make scan-shift-final`, runs/20, runs/07 |
 | global route overflow | none | 0; the estimate there read setup -0.455 ns against -0.231 ns on the extraction of the routed database (release run at 3c0dea0), 0.224 ns pessimistic | runs/20, runs/19 |
-| power, static IR drop | 3% per rail | 88.1 mW in `func`, drop 0.92% on VSS and 0.88% on VDD (release run at 3c0dea0, sign-off); @BIST@ in `bist` (`make power-bist` on the same layout) | sign-off, `make power-bist`, runs/20 |
+| power, static IR drop | 3% per rail | 88.1 mW in `func`, drop 0.92% on VSS and 0.88% on VDD (release run at 3c0dea0, sign-off); 115.4 mW and 1.33% in `bist` (`make power-bist` on the same layout) | sign-off, `make power-bist`, runs/20 |
 | DRC, LVS | clean | both pass in the whole sign-off run of the release run at 3c0dea0 (DRC 3 of 3 items in 4,420 s, LVS 22 of 22); also at 4082989, 1baa63d, 8cff119 and 1109557 | sign-off, runs/20, runs/19, runs/10 to runs/12 |
 | antennas | none | 0 (release run at 3c0dea0, sign-off's antenna check) | sign-off, runs/20 |
 
