@@ -27,10 +27,16 @@ set block [ord::get_db_block]
 # slow corner (2.884 to 3.955 ns against 2.883 to 3.955), and setup
 # +0.054 ns and hold +0.042 ns at the fast corner after repair, as with
 # them. The area counts against the utilization target.
+# The leaf buffers are buf_4, which drive a cluster of at most 8 sinks
+# within 60 um. The builder's own choice, buf_8, put 1,800 of them in the
+# tree. From the same placed database the buf_4 leaves saved 11,300 um2
+# more, and moved clk arrivals at the slow corner to 2.941 to 4.073 ns with
+# setup +0.056 ns and hold +0.044 ns at the fast corner after repair.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 4 -distance_between_buffers 200 -balance_levels -repair_clock_nets \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -apply_ndr none -dont_use_dummy_load
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 \
+  -apply_ndr none -dont_use_dummy_load
 
 # Give a leaf buffer to each group of far sinks on a tree net
 # The builder hung a few lane registers straight on a trunk buffer 800 um

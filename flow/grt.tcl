@@ -31,10 +31,18 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
-# Put a diode beside every SRAM input and every gate that an SRAM drives
+# Put a diode beside each SRAM input on a long net
 # The diode goes at the pin and joins the fence group of the cell beside
 # it, and legalization then finds it a site nearby. The SRAMs sit on the
 # core's west and east edges, so their pins face the logic.
+# An SRAM input (0.20 um2 of gate, with a cumulative ratio of 9.8 used
+# inside the macro) takes about 38 um2 of metal under the cumulative ratio
+# of 200, some 190 um of minimum-width wire, so a net spanning at most
+# 50 um needs no diode. Nets with a driving diffusion on Metal1 or Metal2
+# (tie cells and the SRAM's own outputs, 0.39 and 0.99 um2) are allowed
+# ratios of 3,200 and more. Diodes on all 2,436 of these pins took
+# 13,300 um2 in the release run of commit 3c0dea0, and on 641 short, 903
+# tied and 448 output nets they protected nothing.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc place_diode {iterm group x y} {
@@ -49,6 +57,7 @@ proc place_diode {iterm group x y} {
   }
 }
 set halo [expr {round(5.0 * $dbu)}]
+set short_net [expr {round(50.0 * $dbu)}]
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -61,22 +70,24 @@ foreach macro [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set span [$net getTermBBox]
+    if {[$span dx] + [$span dy] <= $short_net} {
+      continue
+    }
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    if {[$iterm isInputSignal]} {
-      set y [expr {[$pin yMin] <= [$box yMin] ? [$box yMin] - $halo - [$diode_master getHeight] : [$box yMax] + $halo}]
-      place_diode $iterm $group $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [$load getInst] ne $macro} {
-          lassign [[$load getInst] getLocation] load_x load_y
-          place_diode $load [[$load getInst] getGroup] $load_x $load_y
-        }
-      }
-    }
+    set y [expr {[$pin yMin] <= [$box yMin] ? [$box yMin] - $halo - [$diode_master getHeight] : [$box yMax] + $halo}]
+    place_diode $iterm $group $x $y
   }
 }
-puts "grt: placed $diodes diodes at SRAM pins and at the gates they drive"
+puts "grt: placed $diodes diodes at SRAM inputs on nets longer than 50 um"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -53,6 +53,64 @@ stitch_scan_chains 3 {*fe*.select * *spi*.select} $reports/scan_chains.txt
 repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
 
+# Share the SRAM tie cells in groups of 8 pins
+# A tie cell for each of the 896 tied bit-mask pins took 6,500 um2 (7.26
+# um2 each), which counts against the utilization target. Neighbouring
+# pins along one SRAM edge, up to 8 of them within 60 um, share the tie
+# cell in the middle of their group, which meets the Liberty fanout limit
+# and keeps the tie net short.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tied_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set load [lindex $loads 0]
+  set pin [$load getBBox]
+  set key [list [[$load getInst] getName] [[$inst getMaster] getName] [$pin yMin]]
+  dict lappend tied_pins $key [list [$pin xMin] $inst $net $load]
+}
+set removed 0
+dict for {key pins} $tied_pins {
+  set group {}
+  foreach pin [concat [lsort -integer -index 0 $pins] {{}}] {
+    set first_x [lindex $group 0 0]
+    if {[llength $group] > 0 && ($pin eq {} || [llength $group] == 8 || [lindex $pin 0] - $first_x > round(60.0 * $dbu))} {
+      set keeper [lindex $group [expr {[llength $group] / 2}]]
+      foreach member $group {
+        if {$member eq $keeper} {
+          continue
+        }
+        lassign $member x inst net load
+        $load disconnect
+        $load connect [lindex $keeper 2]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+      set group {}
+    }
+    if {$pin ne {}} {
+      lappend group $pin
+    }
+  }
+}
+puts "place: $removed SRAM tie cells removed, [dict size $tied_pins] SRAM edges tied"
+
 # Build the reset trees
 build_reset_trees 8 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
@@ -92,7 +150,6 @@ write_db $out/4_place.odb
 
 # Report utilization
 # Cells and macros count over the core less the 300 um reserved corner.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set cell_area 0.0
