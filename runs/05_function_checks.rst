@@ -102,3 +102,10 @@ cycles each instead of a full replay. The 42 s and 58 s of the earlier records
 were measured with 12 jobs beside other work. About 1.3 s of each run goes to
 every millisecond of replay and 0.6 s to a millisecond with the engine idle, so
 the replayed blocks of the five model-driven runs are most of the total.
+
+The seven survivors left by the release run at 3c0dea0 (4, 7, 96, 101, 106,
+109 and 110) were traced again in runs/21. The reason given above for 110 was
+incomplete. A host read that waits behind a write-back burst also decides
+whether a frame that meets its channel's write-back is marked torn, which you
+can see at the pads. The overrun run now checks that case and catches 110. The
+other six change no output, for the reasons that runs/21 gives.
