@@ -110,7 +110,8 @@ reaches. Both rest on the reasoning above alone.
 Results
 -------
 
-The whole function check was run on the branch with the new check
+The whole function check was run with the new check in place (commit 8b2086b,
+whose RTL and bench are those of d790685)
 (``signoff run signoff/kankan_corr.toml --only lock,design,bench,coverage,mutants -j 4``).
 
 .. code-block:: text
@@ -133,7 +134,7 @@ Run                                         all modules  control      bench runs
 ==========================================  ===========  ===========  ========================
 release run at 3c0dea0                      28 of 30     15 of 20     25.2 s
 e2400a2, before                             28 of 30     15 of 20     18.2 s
-8b2086b, with the new check                 28 of 30     16 of 20     17.7 s
+d790685, with the new check                 28 of 30     16 of 20     17.7 s
 ==========================================  ===========  ===========  ========================
 
 What is left open
@@ -145,8 +146,8 @@ What is left open
   word asked for before the write-back also gives a torn frame, so if the
   timing moves earlier the check passes without testing the order. If it
   moves later, the frame is not torn and the run fails.
-- Sign-off's gate simulation was not run on the branch, which has no netlist
-  of its own. The changed overrun run was built by hand from the commands
+- Sign-off's gate simulation was not run on d790685, for which no netlist
+  had been built. The changed overrun run was built by hand from the commands
   that sign-off's gate simulation wrote in the release run at 3c0dea0, whose
   RTL is the same, on that run's synthesized and final netlists. It passed on both, from all ones and
   from three random starts (16 to 19 s a run). The other nine runs did not
