@@ -204,3 +204,19 @@ Runs
      - 0
      - 0
      - 1,542,734
+   * - Trial from the floorplan database of 3c0dea0: timing-driven placement repair reverted (runs/22, eight threads)
+     - placement; not taken
+     - -0.633 (setup repair's report at placement, 0.1 ns margin)
+     - -11.1
+     - not measured
+     - not measured
+     - not run
+     - 1,389,039 (placement)
+   * - Release 1.1: release run at d3d6ab5, clean clone, whole sign-off run (runs/22, eight threads)
+     - GDS and sign-off: SIGNOFF PASS; every own check passes (utilization 51.9%)
+     - +0.246 (sign-off)
+     - 0
+     - +0.038 fast, +0.098 typical (sign-off)
+     - 0
+     - 0
+     - 1,501,817

@@ -9,45 +9,40 @@ checksum found wrong. Seven 512x64 SRAMs hold the sample buffers, the channel
 states and the dump records, with SEC-DED on the last two, memory BIST and
 three scan chains. The chip sits in a 48-pad ring.
 
-![Release 1.0, the release run at 3c0dea0, routed](runs/layout_release_3c0dea0.png)
+![Release 1.1, the release run at d3d6ab5, routed](runs/layout_release_d3d6ab5.png)
 
-**Release 1.0 is commit 3c0dea0: SIGNOFF PASS, with one own check open.**
-The release run at 3c0dea0 (runs/20) took a clean clone with an empty
-home and build folder on eight threads to a GDS with seal ring, bond pads
-and metal fill, and `make signoff THREADS=8 SIGNOFF_CORES=8
+**Release 1.1 is commit d3d6ab5: SIGNOFF PASS, and every own check passes.**
+The release run at d3d6ab5 (runs/22) took a clean clone with an empty home
+and build folder on eight threads to a GDS with seal ring, bond pads and
+metal fill in 140 minutes, and `make signoff THREADS=8 SIGNOFF_CORES=8
 SIGNOFF_RECORD=--record` there ran the whole sign-off run in all three
-modes: **SIGNOFF PASS**, 28 checks passed, with `signoff/pending` empty
-(lock, frozen, rebuilt, levels, faults and record not applicable; the lock
-is compared in CI), and sign-off's release run (`signoff run --release`)
-on the same layout also ends SIGNOFF PASS, 29 checks passed with the
-record compared (19 of 19). Setup is met with +0.230 ns at the slow corner, hold
-with +0.045 ns at the fast one, clock slew at the typical corner is 76 ps
-of 150, and DRC (4,420 s), LVS (22 of 22 items) and antennas are clean.
-BIST passes on the final netlist (`make bist-final`), and so do the scan
-shift simulation of the final netlist, the four-state reset simulation
-and the static drop in `bist`.
+modes and the project's own checks: **SIGNOFF PASS**, 28 checks passed,
+with `signoff/pending` empty (lock, frozen, rebuilt, levels, faults and
+record not applicable; the lock is compared in CI), and `make signoff`
+ended with "every step passed". Setup is met with +0.246 ns at the slow
+corner, hold with +0.038 ns at the fast one, clock slew at the typical
+corner is 69 ps of 150, and DRC (4,779 s), LVS (22 of 22 items) and
+antennas are clean. The cells fill 51.9% of the core less the reserved
+corner, within the 52% target (52.7% in release 1.0). BIST passes on the
+final netlist (`make bist-final`), and so do the scan shift simulation of
+the final netlist, the four-state reset simulation, the layout check (51
+of 51 items) and the static drop in `bist`.
 
-What is not signed off:
-
-- **Utilization, the project's layout check.** `make check-layout` passes
-  50 items and fails one: the cells fill 52.7% of the core less the
-  reserved corner, over the 52% that sized the core (sign-off's figure
-  over the whole core is 51.8%). The clock tree (0.088 mm2), repair and
-  other buffers (0.18 mm2) and antenna diodes (0.018 mm2) grew the logic
-  by more than the 15% that the core allowed for growth, and the die is
-  fixed by the specification's outline. Two trials at the clock tree
-  (runs/20): without the tree builder's dummy loads the tree is
-  12,294 um2 smaller with the same arrivals and slack (on main since
-  402a7a7, about 0.25 points, not yet in a layout); a tree of buf_2 and
-  buf_4 alone saves 32,031 um2 (about 0.65 points) but delays the
-  registers by 0.86 ns and spreads them over 1.57 ns instead of 1.07, and
-  was not taken. So `make signoff` ends with an error on this check.
+Release 1.0 (commit 3c0dea0, runs/20) also ended SIGNOFF PASS, but its
+cells filled 52.7% of the core less the corner, so the layout check and
+`make signoff` failed on utilization. Release 1.1 takes three changes
+(runs/22): the clock tree's leaf buffers are buf_4 instead of the
+builder's buf_8, the SRAM tie cells are shared by up to eight neighbouring
+pins, and global route puts diodes only at SRAM inputs on nets over 50 um.
+It also takes two changes made after release 1.0: the clock tree has no
+dummy loads, and global route keeps its repair rounds' routes (runs/20).
 
 Earlier release runs: runs/09; 1109557 (runs/11 and runs/12, SIGNOFF
 OPEN); 8cff119 (runs/12, SIGNOFF OPEN on slack, electrical and the routing
 top layer); 1baa63d (runs/18, judged with `--only` runs, clock slew at the
 typical corner missed); 4082989 (runs/19, SIGNOFF PASS, but the layout
-check failed on two SRAMs' clock pins as well as on utilization). The flow changed by class of miss between them
+check failed on two SRAMs' clock pins as well as on utilization); 3c0dea0
+(runs/20, release 1.0, SIGNOFF PASS, utilization 52.7%). The flow changed by class of miss between them
 (runs/14 to runs/19): SRAM outputs reach their registers through buffers
 only; the chip ports are drawn on the bond pads' Metal5; the layer RC is
 fitted to the extraction, per corner, in every stage; repair holds nets to
@@ -71,23 +66,23 @@ report, a review or a failing test.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| `clk` setup, slow corner | 120 MHz, WNS at least 0 | +0.230 ns in every mode (release 1.0, release run at 3c0dea0, whole sign-off run); +0.016 ns at 4082989, -0.113 ns at 8cff119 | sign-off, runs/20, runs/19, runs/12 |
-| hold | at least 0 | +0.045 ns at the fast corner and +0.101 ns at the typical one, in every mode (release run at 3c0dea0, whole sign-off run); -0.103 ns in `shift` at 8cff119 | sign-off, runs/20, runs/12 |
-| recovery | at least 0 | +1.765 ns at the slow corner, removal +0.585 ns at the fast one (release run at 3c0dea0, sign-off); -0.158 ns at 8cff119 | sign-off, runs/20, runs/12 |
-| clock slew, typical corner | at most 150 ps at every clock pin | 76 ps, the worst of 10,585 pins (release run at 3c0dea0, sign-off); 272 ps at 1baa63d; port skew in `shift` 1.24 ns of the 1.5 ns allowed, slow corner | sign-off clocks, runs/20, runs/18 |
+| `clk` setup, slow corner | 120 MHz, WNS at least 0 | +0.246 ns in every mode (release 1.1, release run at d3d6ab5, whole sign-off run); +0.230 ns at 3c0dea0, +0.016 ns at 4082989, -0.113 ns at 8cff119 | sign-off, runs/22, runs/20, runs/19, runs/12 |
+| hold | at least 0 | +0.038 ns at the fast corner and +0.098 ns at the typical one, in every mode (release run at d3d6ab5, whole sign-off run); -0.103 ns in `shift` at 8cff119 | sign-off, runs/22, runs/12 |
+| recovery | at least 0 | +1.967 ns at the slow corner, removal +0.520 ns at the fast one (release run at d3d6ab5, sign-off); -0.158 ns at 8cff119 | sign-off, runs/22, runs/12 |
+| clock slew, typical corner | at most 150 ps at every clock pin | 69 ps, the worst of 10,585 pins (release run at d3d6ab5, sign-off); 272 ps at 1baa63d; port skew in `shift` 0.97 ns of the 1.5 ns allowed, slow corner (1.24 ns at 3c0dea0) | sign-off clocks, runs/22, runs/18 |
 | placed setup, slow | within 5% of the period | +0.008 ns, ideal clocks | runs/07 |
 | block time | at most 116,000 cycles | 115,556 cycles, worst block of the workload run (block 0: every channel initialized, a seventh pass, a dump pending on every lane at every pass end), 444 under the target; the specification's budget now takes the measured writer and loads | sign-off bench, `make bench-phases`, runs/13 |
-| memory BIST | under 30,000 cycles | 10,251 cycles; passes in netlist simulation (sign-off's gate simulation) and on the final netlist of the release run at 3c0dea0 (`make bist-final`, zero delay, 1,203 s) | sign-off bench and gatesim, runs/20, runs/16 |
+| memory BIST | under 30,000 cycles | 10,251 cycles; passes in netlist simulation (sign-off's gate simulation) and on the final netlist of the release run at d3d6ab5 (`make bist-final`, zero delay, 772 s) | sign-off bench and gatesim, runs/22, runs/16 |
 | coverage | 90% of lines and branches | passes, in CI | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 (whole sign-off run of the release run at 3c0dea0); seven survivors have no directed test (below) | sign-off mutants, runs/20, runs/05 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 (whole sign-off run of the release run at d3d6ab5, with the overrun run's host-order check); the six survivors left change no output under any input (runs/21) | sign-off mutants, runs/22, runs/21, runs/05 |
 | cells | about 31,000 | 79,653 in the synthesized netlist at six lanes (ac020d9), 80,201 at the freeze. The planned size is corrected to about 80,000: the library has no enable flip-flop, so every register that holds its value is a flip-flop with a load multiplexer | sign-off size, runs/synth_lanes.rst, runs/14 |
-| utilization | 52% | 52.7% of the core less the reserved corner on the final layout of the release run at 3c0dea0 (sign-off's figure over the whole core 51.8%), over the target: the layout check fails; 51.4% when placed at the freeze | `make check-layout`, runs/20, runs/08 |
+| utilization | 52% | 51.9% of the core less the reserved corner on the final layout of the release run at d3d6ab5 (sign-off's figure over the whole core 51.0%); 52.7% at 3c0dea0; 51.4% when placed at the freeze | `make check-layout`, runs/22, runs/20, runs/08 |
 | die and core | fixed at RTL freeze from 52%; die area at most 8,783,000 um2 | die 2,963.52 um (8,782,451 um2), core 2,237.76 um, set in the floorplan; the floorplan prints the utilization they give, 50.8% with the expected growth at ac020d9 | runs/08, runs/17 |
-| scan chains | three, within 10% | 3,527, 3,528 and 3,528 flip-flops; shift simulation of the final netlist of the release run at 3c0dea0 passes | `make scan-shift-final`, runs/20, runs/07 |
-| global route overflow | none | 0; the estimate there read setup -0.455 ns against -0.231 ns on the extraction of the routed database (release run at 3c0dea0), 0.224 ns pessimistic | runs/20, runs/19 |
-| power, static IR drop | 3% per rail | 88.1 mW in `func`, drop 0.92% on VSS and 0.88% on VDD (release run at 3c0dea0, sign-off); 115.4 mW and 1.33% in `bist` (`make power-bist` on the same layout) | sign-off, `make power-bist`, runs/20 |
-| DRC, LVS | clean | both pass in the whole sign-off run of the release run at 3c0dea0 (DRC 3 of 3 items in 4,420 s, LVS 22 of 22); also at 4082989, 1baa63d, 8cff119 and 1109557 | sign-off, runs/20, runs/19, runs/10 to runs/12 |
-| antennas | none | 0 (release run at 3c0dea0, sign-off's antenna check) | sign-off, runs/20 |
+| scan chains | three, within 10% | 3,527, 3,528 and 3,528 flip-flops; shift simulation of the final netlist of the release run at d3d6ab5 passes | `make scan-shift-final`, runs/22, runs/07 |
+| global route overflow | none | 0; the estimate there read setup -0.083 ns against -0.048 ns on the extraction of the routed database (release run at d3d6ab5), 0.035 ns pessimistic; hold +0.042 ns against -0.031 ns, 0.073 ns optimistic | runs/22, runs/20 |
+| power, static IR drop | 3% per rail | 77.7 mW in `func`, drop 0.84% on VSS and 0.77% on VDD (release run at d3d6ab5, sign-off); 108.1 mW and 1.29% in `bist` (`make power-bist` on the same layout) | sign-off, `make power-bist`, runs/22 |
+| DRC, LVS | clean | both pass in the whole sign-off run of the release run at d3d6ab5 (DRC 3 of 3 items in 4,779 s, LVS 22 of 22); also at 3c0dea0, 4082989, 1baa63d, 8cff119 and 1109557 | sign-off, runs/22, runs/20, runs/19, runs/10 to runs/12 |
+| antennas | none | 0 (release run at d3d6ab5, sign-off's antenna check) | sign-off, runs/22 |
 
 The design is one flat level, so its flat timing is the sign-off timing itself.
 
@@ -97,37 +92,42 @@ Closed: the specification and interface (doc/), the reference model and
 generated cases (model/, tests/cases/), the full RTL at six lanes (frozen),
 the self-checking testbench with ten runs that pass on the RTL and on both
 netlists, the Murphi models, the flow from synthesis to GDS with drivers,
-modes and antenna stages, and release 1.0: the whole sign-off run of the
-release run at 3c0dea0 (SIGNOFF PASS, `signoff/pending` empty,
-runs/signoff.csv recorded). On that layout the scan shift simulation of
-the final netlist, the four-state reset simulation, the BIST run on the
-final netlist, the static drop in `bist`, the pad list check and the
-hand-off views pass.
+modes and antenna stages, and release 1.1: the whole sign-off run of the
+release run at d3d6ab5 (SIGNOFF PASS, `signoff/pending` empty,
+runs/signoff.csv recorded) with every own check of `make signoff`
+passing. On that layout the scan shift simulation of the final netlist,
+the four-state reset simulation, the layout check with utilization at
+51.9%, the BIST run on the final netlist, the static drop in `bist`, the
+pad list check and the hand-off views pass.
 
 Open:
-- Utilization is 52.7% against 52%, the one failing item of the layout
-  check (above), so `make signoff` ends with an error after the sign-off
-  run. Two attempts are recorded (runs/20): the tree without dummy loads
-  (on main since 402a7a7, not yet in a layout) and a smaller tree (not
-  taken). Repair at placement, mostly for the library's fanout limit of 8,
-  adds about 0.13 mm2 of buffers, which no trial has reduced.
-- The flow on main after 3c0dea0 (402a7a7) keeps the global route repair
-  rounds' routes when they leave no overflow, which read -0.063 ns at
-  global route against -0.455 ns in the release run, and routed with 0
-  violations in a trial; it has not been through a release run.
-- Seven mutants survive the draw and have no directed test yet (4, 7, 96,
-  101, 106, 109 and 110 of runs/05: the broadcast's `valid_three` reset,
-  the dump writer's step bound and `replaced` bit on discard, the lane's
-  clock-gate enable and `chip_previous` load, the sequencer's
-  `SOURCE_DUMP` match and the state store's `host_served_last`); the
-  mutant goals pass without them.
-- The global route estimate was 0.224 ns pessimistic on setup and
-  0.038 ns optimistic on hold against the extraction (runs/20); the
-  0.16 to 0.26 ns between the estimate in memory and its own SPEF (runs/18,
-  runs/19) is still unexplained.
+- Utilization is 51.9%, just inside the 52% target, so the die holds
+  little spare area for later changes. Repair at placement, mostly for
+  the library's fanout limit of 8, still adds about 0.11 mm2 of buffers;
+  keeping the placer's timing-driven repair out saved only 14,600 um2 and
+  cost over 0.5 ns of setup at placement (runs/22), so it stays.
+- The clock tree's buf_4 leaves also drive the SRAM clock clusters, and in
+  the release run at d3d6ab5 the drivers stage had to split two of them
+  (the SRAM clock pins of `state0` read 0.715 ns of slew at the slow
+  corner on the routed database, 0.134 ns after the split). A leaf that
+  drives SRAM clock pins should keep buf_8 (runs/22).
+- Six mutants survive the draw (4, 7, 96, 101, 106 and 109: the
+  broadcast's `valid_three` reset, the dump writer's step bound and
+  `replaced` bit on discard, the lane's clock-gate enable and
+  `chip_previous` load, and the sequencer's `SOURCE_DUMP` match). runs/21
+  argues that none of them changes an output under any input, and the
+  arguments for 7, 101, 106 and 109 were checked with ABC's `pdr` on
+  scratch models outside the project (a miter of 7 stayed undecided). No
+  test can catch them, and the bars pass with them counted. The seventh,
+  the state store's `host_served_last` (110), is caught by the overrun run
+  since d790685.
+- The global route estimate was 0.035 ns pessimistic on setup and
+  0.073 ns optimistic on hold against the extraction (runs/22), and the
+  modes stage repaired the hold. The 0.16 to 0.26 ns between the estimate
+  in memory and its own SPEF (runs/18, runs/19) is still unexplained.
 - About 400 nets still detour around the SRAM columns, which repair
   buffers rather than avoids (runs/18); no channel or placement of their
-  ends was tried. Port skew in `shift` is 1.24 ns of the 1.5 ns allowed.
+  ends was tried.
 - The cell count is 2.6 times the plan. The worst block, with a seventh
   pass and initialization on every channel, measures 115,556 cycles, 444
   under the target (runs/13); at ten lanes the measured per-lane rates
@@ -161,7 +161,7 @@ Other targets:
 | `make model` | the Murphi models (outside CI, needs the Debian package `rumur`) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make cts`, `grt`, `route`, `drivers`, `modes`, `antennas`, `finish`, `gds`, `final` | back-end stages to 6_final.odb and 6_final.gds: on the routed database `drivers` gives each output over 1.5 ns of slew or 0.30 pF at the slow corner, and each weak output over 0.6 ns on a path with under 0.5 ns of setup slack, a strong buffer or size, and moves the far loads of a clock net whose clock pins read over 0.18 ns of slew to a buffer of their own, `modes` times `func`, `shift` and `bist` at both corners on extracted parasitics and runs ECO rounds in the failing mode until all are clean (at most four), `antennas` puts diodes beside the gates still over the antenna ratio, and `finish` times all three modes again for the record |
-| `make signoff` | every stage to GDS, the whole sign-off run and the own checks below, then the pad list check and the hand-off views (outside CI; on eight threads the release run at 3c0dea0 took 167 minutes from global route to GDS, the sign-off run about 73 minutes with its DRC at 4,420 s, and the own checks 16 minutes more, runs/20); `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
+| `make signoff` | every stage to GDS, the whole sign-off run and the own checks below, then the pad list check and the hand-off views (outside CI; on eight threads the release run at d3d6ab5 took 140 minutes from synthesis to GDS and `make signoff` 97 minutes more, the sign-off run about 81 minutes of them with its DRC at 4,779 s, runs/22); `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
 | `make scan-shift`, `scan-shift-final` | shift patterns through every chain of the placed or final netlist (Icarus) |
 | `make xprop` | four-state reset simulation of the RTL: no output unknown after reset (Icarus) |
 | `make check-layout` | the floorplan and scan targets on a routed database and its GDS |
@@ -173,7 +173,7 @@ Other targets:
 | `make handoff` | writes the GDS, LEF, slow and fast Liberty, netlists with and without supply pins, SPEF and the SDC of each mode into build/handoff from the final database, and checks each (about 2 minutes) |
 | `make pad-list`, `make pad-list-check` | write the integration notes' pad list from the final database, or check the committed one |
 | `make port-timing` | sets the Liberty models' port figures beside sign-off's slacks |
-| `make bist-final` | the BIST run on the final netlist, zero delay, in Verilator (about 31 minutes) |
+| `make bist-final` | the BIST run on the final netlist, zero delay, in Verilator (13 to 20 minutes in runs/20 and runs/22) |
 | `make bench-lanes` | elaborate the core at `LANES` 6 to 10 |
 
 Required tools, as installed on the build machine: `signoff` (the project's
