@@ -213,6 +213,21 @@ cell and wire delay, 772 s):
    [241.036 us] bist: BIST from CTRL ended 10248 clk cycles after the write
    BIST FINAL PASS build/flow/6_final.odb
 
+Sign-off's release run
+----------------------
+
+After the record run, ``signoff run signoff/kankan_corr.toml --release -j 6
+--out build/signoff/release`` ran in the same folder, beside the own
+checks and a CI run for part of its time:
+
+::
+
+   PASS  lvs          22 of 22 items passed, 1945 s
+   PASS  drc          3 of 3 items passed, 2083 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kankan_corr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   (2,554 s)
+
 What is left
 ------------
 

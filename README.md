@@ -18,8 +18,10 @@ metal fill in 140 minutes, and `make signoff THREADS=8 SIGNOFF_CORES=8
 SIGNOFF_RECORD=--record` there ran the whole sign-off run in all three
 modes and the project's own checks: **SIGNOFF PASS**, 28 checks passed,
 with `signoff/pending` empty (lock, frozen, rebuilt, levels, faults and
-record not applicable; the lock is compared in CI), and `make signoff`
-ended with "every step passed". Setup is met with +0.246 ns at the slow
+record not applicable; the lock is compared in CI), `make signoff`
+ended with "every step passed", and sign-off's release run
+(`signoff run --release`) on the same layout also ends SIGNOFF PASS, 29
+checks passed with the record compared (19 of 19). Setup is met with +0.246 ns at the slow
 corner, hold with +0.038 ns at the fast one, clock slew at the typical
 corner is 69 ps of 150, and DRC (4,779 s), LVS (22 of 22 items) and
 antennas are clean. The cells fill 51.9% of the core less the reserved
