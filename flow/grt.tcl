@@ -156,6 +156,68 @@ if {[file exists $reports/grt_congestion_repair2.rpt]} {
   puts "grt: no overflow after the repair rounds, their routes are kept"
 }
 
+# Size up the weak drivers on paths near failing
+# Each round's incremental route lays the repaired nets again, and a net
+# between the strip south of state1 and the logic north of it can then
+# take a long way round the macro that repair has not seen. On the clock
+# tree database of commit 0489374 setup read -0.637 ns after round 1 and
+# -1.142 ns after round 2, and -0.723 ns at the end of this stage, behind
+# a buf_2 that drove 0.42 pF at 1.32 ns of slew across state1 and a
+# nand4_1 at 0.70 ns; sizing those two alone took the estimate to
+# +0.090 ns. The drivers stage's rules for weak repeaters and weak logic
+# (flow/weak_drivers.tcl, the same bounds) apply here by sizing only: a
+# buffer or inverter of size 1 or 2 takes size 8, a logic cell size 2
+# where the library has it. Buffers are not inserted, since a buffer
+# inserted under incremental routing stopped with EST-0104 (commit
+# 3c0dea0). Sizing keeps each net's pins, so only the nets of cells that
+# legalization moves are routed again.
+source flow/weak_drivers.tcl
+proc size_weak_drivers {slew_bound slack_bound} {
+  set sized 0
+  set left 0
+  foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2} {
+    regexp {^sg13g2_(buf|inv)_} $master -> kind
+    foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+      set pin [get_pins -of_objects $cell -filter "direction == output"]
+      if {[get_property $pin slew_max] > $slew_bound && [get_property $pin slack_max] < $slack_bound} {
+        replace_cell [[sta::sta_to_db_inst $cell] getName] sg13g2_${kind}_8
+        incr sized
+      }
+    }
+  }
+  foreach pair [weak_logic_outputs $slew_bound $slack_bound [dict create]] {
+    lassign $pair iterm larger
+    if {$larger eq ""} {
+      incr left
+      continue
+    }
+    replace_cell [[$iterm getInst] getName] $larger
+    incr sized
+  }
+  return [list $sized $left]
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  global_route -start_incremental -allow_congestion
+  lassign [size_weak_drivers 0.6 0.5] sized left
+  join_fences
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_weak$pass.rpt
+  estimate_parasitics -global_routing
+  puts [format "grt: weak drivers pass %d, %d sized, %d logic outputs with no larger size left, slow setup WNS %.3f ns, fast hold WNS %.3f ns" \
+    $pass $sized $left [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+  if {[file exists $reports/grt_congestion_weak$pass.rpt]} {
+    puts "grt: overflow after the weak drivers pass $pass, routing again from the start"
+    global_route -congestion_iterations 30 -verbose -congestion_report_file $reports/grt_congestion_weak_final.rpt
+    estimate_parasitics -global_routing
+    puts [format "grt: final route, slow setup WNS %.3f ns, fast hold WNS %.3f ns" \
+      [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+    break
+  }
+  if {$sized == 0} {
+    break
+  }
+}
+
 # Repair antennas
 estimate_parasitics -global_routing
 set touch_nets [free_dont_touch_nets]
