@@ -39,7 +39,7 @@ duty:
 	  --netlist-key rtl_probed.v --output $(BUILD)/duty.tsv --instances $(BUILD)/duty_instances.tsv \
 	  --gates $(BUILD)/gate_duty.tsv
 
-.PHONY: hold-banks gate-break-even gating-estimate power-units select-buffers
+.PHONY: hold-banks gate-break-even gating-estimate power-units select-buffers routed-clock-tree
 
 HOLD_NETLIST ?= $(BUILD)/flow/1_synth.v
 HOLD_DIR := $(BUILD)/hold
@@ -78,3 +78,13 @@ select-buffers:
 	  openroad -no_init -exit -threads 1 scripts/select_buffers.tcl 2>&1 | grep '^select_buffers' \
 	  | tee $(HOLD_DIR)/select_buffers.log
 	@! grep -q FAIL $(HOLD_DIR)/select_buffers.log && test -s $(HOLD_DIR)/select_buffers.tsv
+
+# Clock tree and gate report on a routed stage's extracted database
+ROUTED_STAGE ?= 6_final
+routed-clock-tree:
+	@ROUTED_ODB=$(FLOW_DIR)/$(ROUTED_STAGE).odb ROUTED_SPEF=$(FLOW_DIR)/$(ROUTED_STAGE) \
+	  ROUTED_REPORTS=$(FLOW_DIR)/reports/$(ROUTED_STAGE)_clock $(OPENROAD) scripts/routed_clock_tree.tcl \
+	  > $(FLOW_LOGS)/routed_clock_tree_$(ROUTED_STAGE).log 2>&1 || { tail -20 $(FLOW_LOGS)/routed_clock_tree_$(ROUTED_STAGE).log; exit 1; }
+	@grep '^routed clock tree' $(FLOW_LOGS)/routed_clock_tree_$(ROUTED_STAGE).log
+	@cat $(FLOW_DIR)/reports/$(ROUTED_STAGE)_clock/clock_tree.txt
+	@head -12 $(FLOW_DIR)/reports/$(ROUTED_STAGE)_clock/clock_gates.txt
