@@ -5,6 +5,7 @@
 source flow/platform.tcl
 source flow/fences.tcl
 source flow/dont_touch.tcl
+source flow/eco_route.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
 set mode $::env(ECO_MODE)
@@ -68,7 +69,14 @@ if {$mode eq "func" && $repair_setup} {
   # No buffer removal either: in the second func round of the trial at
   # commit 71a8053 its move crashed the session (signal 11 in the resizer's
   # slew estimate after a removal, Resizer::stitchTrees).
-  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+  # The rebuffering move can stop the session too: in the second func round
+  # on the drivers database of a clean clone at 67c5535 it ended with
+  # RSZ-0074 (no tree from the global routes for a net's pins). Where the
+  # repair stops with an error, it runs again by sizing alone.
+  if {[catch {repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap -skip_buffer_removal} message]} {
+    puts "eco: setup repair stopped ($message), repairing again without buffering"
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_buffering
+  }
 }
 repair_timing -hold -hold_margin 0.05
 
@@ -125,6 +133,7 @@ if {[catch {detailed_placement} message]} {
   puts "eco: unlocked $freed cells near the new and resized cells"
   detailed_placement
 }
+eco_revert_far_moves $before $locked
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

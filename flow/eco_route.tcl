@@ -78,10 +78,71 @@ proc eco_legalize {} {
     puts "eco: unlocked $freed cells near the new and resized cells"
     detailed_placement
   }
+  eco_revert_far_moves $::eco_before $locked
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Put back the resized cells that legalization moved far
+# With every unchanged neighbour locked, a resized cell in a full strip is
+# legalized wherever a site is free. In the drivers stage on the routed
+# database of a clean clone at 67c5535, a mux2_1 on the worst setup path
+# (state1's read data into the check bits), sized to mux2_2, found no site
+# in the strip between state0 and state1 and moved 146 um; its rerouted
+# output went from 0.21 to 0.68 pF and setup from -0.308 to -0.774 ns.
+# A cell whose master changed and that moved more than ECO_MAX_MOVE um
+# (default 30) gets its old master, place and orientation back, and is
+# locked there while the others are legalized again. New cells stay where
+# legalization put them. Arguments: the snapshot dictionary of name to
+# master, location and orientation, and the list of locked cells, which
+# the caller unlocks.
+proc eco_revert_far_moves {before locked} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set limit [expr {[info exists ::env(ECO_MAX_MOVE)] ? $::env(ECO_MAX_MOVE) : 30.0}]
+  set reach [expr {round($limit * $dbu)}]
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [dict get $before $name] master location orient
+    if {[[$inst getMaster] getName] eq $master} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign $location x0 y0
+    if {abs($x - $x0) + abs($y - $y0) <= $reach} {
+      continue
+    }
+    puts [format "eco: %s moved %.1f um as %s, put back as %s" $name \
+      [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}] [[$inst getMaster] getName] $master]
+    replace_cell $name $master
+    $inst setOrient $orient
+    $inst setLocation $x0 $y0
+    $inst setPlacementStatus LOCKED
+    lappend ::eco_reverted $inst
+    incr reverted
+  }
+  puts "eco: $reverted resized cells moved over $limit um and put back"
+  if {$reverted} {
+    if {[catch {detailed_placement} message]} {
+      puts "eco: legalization around the cells put back failed ($message), they are freed"
+      foreach inst $::eco_reverted {
+        $inst setPlacementStatus PLACED
+      }
+      detailed_placement
+    }
+    foreach inst $::eco_reverted {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set ::eco_reverted {}
+  return $reverted
+}
+set ::eco_reverted {}
 
 # Unroute every net of a new, resized or moved cell and return their count
 # The router then routes these nets afresh and keeps every other wire.

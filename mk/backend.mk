@@ -11,7 +11,7 @@ GRT_INPUTS = $(FLOW_DIR)/cts.stamp flow/grt.tcl flow/dont_touch.tcl flow/platfor
 ROUTE_INPUTS = $(FLOW_DIR)/grt.stamp flow/route.tcl flow/platform.tcl
 DRIVERS_INPUTS = $(FLOW_DIR)/route.stamp flow/drivers.tcl flow/weak_drivers.tcl flow/dont_touch.tcl flow/eco_route.tcl flow/extract.tcl flow/platform.tcl \
 	flow/fences.tcl $(SDC_FILES)
-MODES_INPUTS = $(FLOW_DIR)/drivers.stamp flow/close_modes.py flow/mode_timing.tcl flow/eco.tcl flow/dont_touch.tcl flow/extract.tcl \
+MODES_INPUTS = $(FLOW_DIR)/drivers.stamp flow/close_modes.py flow/mode_timing.tcl flow/eco.tcl flow/eco_route.tcl flow/dont_touch.tcl flow/extract.tcl \
 	flow/platform.tcl flow/fences.tcl $(SDC_FILES)
 ANTENNAS_INPUTS = $(FLOW_DIR)/modes.stamp flow/antennas.tcl flow/dont_touch.tcl flow/eco_route.tcl flow/platform.tcl flow/fences.tcl
 FINISH_INPUTS = $(FLOW_DIR)/antennas.stamp flow/finish.tcl flow/extract.tcl flow/platform.tcl flow/close_modes.py flow/mode_timing.tcl $(SDC_FILES)
