@@ -185,6 +185,88 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $sized leaf buffers of SRAM clock pins and clock gates sized to buf_8"
 
+# Split the tree nets that drive more than 8 loads
+# The builder buffers an H-tree's branches only every 200 um, so below a
+# gate whose bank spans less than that its root buffer drives every leaf
+# buffer at once: 32 under each lane's epoch mark gate and 16 under 14
+# other gates, against the library's fanout limit of 8, which sign-off
+# holds on clock nets too (clean clone at 5c864fd, from this stage to the
+# modes stage). The loads of such a net are cut in halves across the
+# longer side of their bounding box until each part holds at most 8, and
+# each part gets a buf_8 at its middle, driven by the net; a net whose
+# new buffers are more than 8 is split again. The balancing below sees
+# the added level.
+proc split_clock_loads {loads} {
+  if {[llength $loads] <= 8} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach iterm $loads x $xs y $ys {
+    lappend keyed [list [expr {$wide ? $x : $y}] [expr {$wide ? $y : $x}] $iterm]
+  }
+  set sorted {}
+  foreach entry [lsort -real -index 0 [lsort -real -index 1 $keyed]] {
+    lappend sorted [lindex $entry 2]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_clock_loads [lrange $sorted 0 [expr {$half - 1}]]] \
+    [split_clock_loads [lrange $sorted $half end]]]
+}
+set buf8 [[ord::get_db] findMaster sg13g2_buf_8]
+set fanout_splits 0
+set fanout_nets 0
+set found 1
+while {$found} {
+  set found 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    incr found
+    incr fanout_nets
+    foreach part [split_clock_loads $loads] {
+      set sx 0
+      set sy 0
+      foreach iterm $part {
+        set box [$iterm getBBox]
+        incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set buffer [odb::dbInst_create $block $buf8 "clkbuf_fanout_$fanout_splits"]
+      set branch [odb::dbNet_create $block "clknet_fanout_$fanout_splits"]
+      $branch setSigType CLOCK
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm X] connect $branch
+      [$buffer findITerm A] connect $net
+      $buffer setLocation [expr {$sx / [llength $part]}] [expr {$sy / [llength $part]}]
+      $buffer setPlacementStatus PLACED
+      incr fanout_splits
+    }
+  }
+}
+puts "cts: $fanout_nets clock nets over a fanout of 8 split, $fanout_splits buf_8 added"
+
 # Legalize the tree
 join_fences
 detailed_placement
