@@ -70,14 +70,25 @@ def misses(figures):
     return failing
 
 
-def next_round(failing):
-    """Choose the mode and kind of the next round, or None when all is clean."""
+def next_round(failing, tried=frozenset()):
+    """Choose the mode and kind of the next round, or None when all is clean.
+
+    A round already run on the same failing checks is passed over, so that
+    a miss that a func round cannot repair does not keep the hold rounds of
+    the other modes from running: in the clean clone at 5c864fd the clock
+    nets' fanout misses stopped the stage after two func rounds, with
+    shift's hold at -0.191 ns never repaired.
+    """
+    candidates = []
     late = [mode for mode, key in failing if key.startswith(("setup", "recovery", "electrical"))]
     if any(mode in ("func", "bist") for mode in late):
-        return "func", 1
+        candidates.append(("func", 1))
     for mode in MODES:
         if any(m == mode and key.startswith(("hold", "removal")) for m, key in failing):
-            return mode, 0
+            candidates.append((mode, 0))
+    for action in candidates:
+        if (action, tuple(sorted(failing))) not in tried:
+            return action
     return None
 
 
@@ -106,15 +117,13 @@ def main():
         failing = misses(figures)
         history.append((current, figures, failing))
         print(f"modes: {current}: {len(failing)} failing checks {sorted(failing)}", flush=True)
-        action = next_round(failing)
+        action = next_round(failing, tried)
+        if action is None and failing:
+            # Every round that could help has run on these same misses
+            print("modes: the rounds changed none of the failing checks, stopping", flush=True)
         if action is None or number == rounds:
             break
-        # Stop when the same round on the same misses would only repeat itself
-        key = (action, tuple(sorted(failing)))
-        if key in tried:
-            print(f"modes: a {action[0]} round changed none of the failing checks, stopping", flush=True)
-            break
-        tried.add(key)
+        tried.add((action, tuple(sorted(failing))))
         mode, setup = action
         name = f"5_modes_{number + 1}"
         print(f"modes: round {number + 1} in {mode}, {'setup and hold' if setup else 'hold alone'}, {current} to {name}",
