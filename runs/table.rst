@@ -268,3 +268,27 @@ Runs
      - 0
      - 0 router
      - not measured
+   * - Clean clone at 0489374, moved to 67c5535 (README only), eight threads (runs/23)
+     - modes stage, second round stopped in setup repair (RSZ-0074)
+     - -0.723 (global route); -0.308 (extracted route); -0.774 (drivers stage); -0.594 after the first modes round
+     - -22.0 (drivers stage)
+     - +0.003 fast (extracted route); -0.134 fast (drivers stage)
+     - 0
+     - 0 router
+     - not measured
+   * - Drivers stage of that run again with ee611af (resized cells moved over 30 um put back), eight threads (runs/23)
+     - drivers stage
+     - -0.149 (extracted)
+     - -0.3
+     - -0.005 fast, -0.033 slow (extracted)
+     - 0
+     - 0 router
+     - not measured
+   * - Clean clone at 5c864fd (global route sizes weak drivers), moved to fb71453 after its route stage, eight threads (runs/23)
+     - final layout and GDS; whole sign-off run: slack and electrical fail (one setup endpoint after the antenna stage, shift hold, 20 clock nets over the fanout limit); power 45.09 mW
+     - -0.189 (global route); +0.001 (extracted route); +0.005 (drivers stage); +0.008 after the modes stage; -0.773 (final, after the antenna stage)
+     - 0.0 (modes stage); -0.8 (final)
+     - +0.041 fast in func; -0.191 slow and -0.051 fast in shift (modes stage); -0.169 slow and -0.041 fast in shift (final)
+     - 0
+     - 0 router
+     - 1,422,611 (final), 51.7% of the core less the corner

@@ -36,20 +36,28 @@ register banks that load in few cycles take their clock through clock gates
 in `clk`), the clock tree balances the gated banks to the ungated registers,
 and the floorplan sets a 2,933.28 um die (8,604,132 um2, 2.0% smaller) from
 the gated netlist's own area (runs/23). The locked testbench, coverage and
-mutant bars and `make equiv` pass on the gated RTL. A first layout on the
-new die (clean clone at 71a8053, eight threads) routed with 0 violations,
-and sign-off's power check on its drivers-stage database reads 45.3 mW in
-`func`, 41.7% below release 1.1's 77.7 mW. Its timing is not closed. The
-routed database read setup -0.17 ns and hold -0.05 ns, but the drivers
-stage then strengthened two long clock branch nets that the balancing of
-the gated banks had built, and its second route of one of them took
-0.77 pF where the first had 0.30, so many gated banks came 0.5 to 1.2 ns
-late (setup -0.80 ns, hold -0.61 ns at the fast corner). The modes stage's
-hold repair filled the core to 51.96% before its second round crashed in
-setup repair. The cts stage now sizes such drivers before any route (run
-through the clock tree stage only), and the ECO rounds repair setup without
-buffer removal (not run yet). The next routed run checks both, then comes
-the release run.
+mutant bars and `make equiv` pass on the gated RTL. Two layouts on the
+new die have been made and neither is a release (runs/23). The first
+(clean clone at 71a8053) stopped in the modes stage after the drivers stage
+had made many gated banks late; sign-off's power check on its
+drivers-stage database read 45.3 mW in `func`, 41.7% below release 1.1's
+77.7 mW. For the second, global route sizes up weak drivers on paths near
+failing before detailed routing, and the ECO stages put back a resized
+cell that legalization moved more than 30 um. A clean clone at 5c864fd
+(moved to fb71453 after its route stage, which changed only stages after
+it) then read setup +0.001 ns on the extracted route and went on to a
+final layout with GDS. There sign-off's power check reads 45.1 mW in
+`func`, 42.0% below release 1.1's 77.7 mW, and the layout check 51.7% of
+the core less the corner. It is not signed off: one `func` path in lane 0 that the
+antenna stage's reroute lengthened misses setup by 0.773 ns, `shift` hold
+misses by 0.169 ns at the slow corner because the modes stage never ran a
+`shift` round, and 20 clock nets below gates drive 16 or 32 leaf buffers
+against the fanout limit of 8. The clock tree stage now splits such nets
+(9e8facd) and the modes stage no longer stops before the `shift` round
+(34cd977); those two changes have been run through global route only
+(no fanout miss after the tree; setup -0.181 ns and hold +0.035 ns at the
+fast corner at global route).
+Release 1.1 (d3d6ab5) stays the signed-off design.
 
 Release 1.0 (commit 3c0dea0, runs/20) also ended SIGNOFF PASS, but its
 cells filled 52.7% of the core less the corner, so the layout check and
@@ -135,11 +143,18 @@ the four-state reset simulation, the layout check with utilization at
 pad list check and the hand-off views pass.
 
 Open:
-- Release 1.2: the clock tree's balance of the gated banks must hold on
-  routed parasitics (runs/23, first layout on the new die), then the
-  release run from a clean checkout with `SIGNOFF_RECORD=--record` and
-  `signoff run --release`. Until then release 1.1 (d3d6ab5) is the
-  signed-off design.
+- Release 1.2: a routed run with 9e8facd and 34cd977, then the release
+  run from a clean checkout with `SIGNOFF_RECORD=--record` and `signoff
+  run --release`. The second layout on the new die (runs/23) missed
+  setup by 0.773 ns on one path whose net the antenna stage rerouted to
+  0.25 pF behind an a21oi_1; the antenna stage does not time its result,
+  so an ECO round after it, or a weak-driver pass inside it, is the next
+  change to make. Until then release 1.1 (d3d6ab5) is the signed-off
+  design.
+- The banks of `state0` and `state1` and the SPI reply bank came 0.30 to
+  0.49 ns late on a routed database where the cts stage had them within
+  0.05 ns. The balancing reads the placement estimate; why these banks
+  came later on the routes is not traced yet (runs/23).
 - Two mutants of the gated RTL's draw change what the pins show under
   inputs that the locked testbench does not apply: 31 (an `RD_PTR` write of
   128 or 144) and 97 (a channel with two records in its failed pass). Both
