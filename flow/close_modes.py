@@ -10,6 +10,11 @@ MODES = ["func", "shift", "bist"]
 OUT = os.environ["FLOW_OUT"]
 REPORTS = os.environ["FLOW_REPORTS"]
 THREADS = int(os.environ["FLOW_THREADS"])
+# Rounds repair antennas too where MODES_ANTENNAS is 1: the rounds after
+# the antenna stage must not leave a rerouted net over the ratio.
+ANTENNAS = os.environ.get("MODES_ANTENNAS", "0")
+if ANTENNAS not in ("0", "1"):
+    sys.exit(f"modes: MODES_ANTENNAS must be 0 or 1, not {ANTENNAS}")
 
 
 def openroad(script, env, log, threads):
@@ -125,10 +130,10 @@ def main():
             break
         tried.add((action, tuple(sorted(failing))))
         mode, setup = action
-        name = f"5_modes_{number + 1}"
+        name = f"{output}_{number + 1}"
         print(f"modes: round {number + 1} in {mode}, {'setup and hold' if setup else 'hold alone'}, {current} to {name}",
               flush=True)
-        openroad("flow/eco.tcl", {"ECO_MODE": mode, "ECO_INPUT": current, "ECO_OUTPUT": name, "ECO_ANTENNAS": "0",
+        openroad("flow/eco.tcl", {"ECO_MODE": mode, "ECO_INPUT": current, "ECO_OUTPUT": name, "ECO_ANTENNAS": ANTENNAS,
                                   "ECO_SETUP": str(setup)}, f"{REPORTS}/{name}.log", THREADS)
         current = name
 

@@ -3,7 +3,7 @@
 source flow/platform.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
-read_db $out/5_eco_final.odb
+read_db $out/5_retime.odb
 load_rc
 set_dont_use $dont_use
 set block [ord::get_db_block]

@@ -14,10 +14,12 @@ DRIVERS_INPUTS = $(FLOW_DIR)/route.stamp flow/drivers.tcl flow/weak_drivers.tcl 
 MODES_INPUTS = $(FLOW_DIR)/drivers.stamp flow/close_modes.py flow/mode_timing.tcl flow/eco.tcl flow/eco_route.tcl flow/dont_touch.tcl flow/extract.tcl \
 	flow/platform.tcl flow/fences.tcl $(SDC_FILES)
 ANTENNAS_INPUTS = $(FLOW_DIR)/modes.stamp flow/antennas.tcl flow/dont_touch.tcl flow/eco_route.tcl flow/platform.tcl flow/fences.tcl
-FINISH_INPUTS = $(FLOW_DIR)/antennas.stamp flow/finish.tcl flow/extract.tcl flow/platform.tcl flow/close_modes.py flow/mode_timing.tcl $(SDC_FILES)
+RETIME_INPUTS = $(FLOW_DIR)/antennas.stamp flow/close_modes.py flow/mode_timing.tcl flow/eco.tcl flow/eco_route.tcl flow/dont_touch.tcl \
+	flow/extract.tcl flow/platform.tcl flow/fences.tcl $(SDC_FILES)
+FINISH_INPUTS = $(FLOW_DIR)/retime.stamp flow/finish.tcl flow/extract.tcl flow/platform.tcl flow/close_modes.py flow/mode_timing.tcl $(SDC_FILES)
 GDS_INPUTS = $(FLOW_DIR)/finish.stamp flow/gds.py flow/fill.py
 
-.PHONY: cts grt route drivers modes antennas finish gds final
+.PHONY: cts grt route drivers modes antennas retime finish gds final
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(FLOW_DIR)/5_cts.odb,$(OPENROAD) flow/cts.tcl)
@@ -50,7 +52,16 @@ modes: drivers
 antennas: modes
 	$(call run_stage,antennas,$(ANTENNAS_INPUTS),$(FLOW_DIR)/5_eco_final.odb,ANTENNAS_INPUT=5_modes ANTENNAS_OUTPUT=5_eco_final $(OPENROAD) flow/antennas.tcl)
 
-finish: antennas
+# Closing rounds again after the antenna stage
+# The antenna stage reroutes the nets that take diodes and times nothing:
+# in the clone at 5c864fd its reroute gave a lane 0 net 0.25 pF behind an
+# a21oi_1 (setup -0.773 ns) and two flip-flop outputs over 300 fF. The
+# modes stage's rounds run again on its database, with antenna repair in
+# each round, so that no rerouted net is left over the ratio.
+retime: antennas
+	$(call run_stage,retime,$(RETIME_INPUTS),$(FLOW_DIR)/5_retime.odb,MODES_ANTENNAS=1 $(PYTHON_EXE) flow/close_modes.py 5_eco_final 5_retime $(MODES_ROUNDS))
+
+finish: retime
 	$(call run_stage,finish,$(FINISH_INPUTS),$(FLOW_DIR)/6_final.odb,$(OPENROAD) flow/finish.tcl && $(PYTHON_EXE) flow/close_modes.py --report 6_final)
 
 gds: finish
