@@ -49,7 +49,9 @@ it) then read setup +0.001 ns on the extracted route and went on to a
 final layout with GDS. There sign-off's power check reads 45.1 mW in
 `func`, 42.0% below release 1.1's 77.7 mW, and the layout check 51.7% of
 the core less the corner. It is not signed off: one `func` path in lane 0 that the
-antenna stage's reroute lengthened misses setup by 0.773 ns, `shift` hold
+antenna stage's reroute lengthened misses setup by 0.773 ns (one round of the new
+`retime` stage after it took that path to +0.001 ns on the same
+database, 1807c75), `shift` hold
 misses by 0.169 ns at the slow corner because the modes stage never ran a
 `shift` round, and 20 clock nets below gates drive 16 or 32 leaf buffers
 against the fanout limit of 8. The clock tree stage now splits such nets
@@ -147,10 +149,11 @@ Open:
   run from a clean checkout with `SIGNOFF_RECORD=--record` and `signoff
   run --release`. The second layout on the new die (runs/23) missed
   setup by 0.773 ns on one path whose net the antenna stage rerouted to
-  0.25 pF behind an a21oi_1; the antenna stage does not time its result,
-  so an ECO round after it, or a weak-driver pass inside it, is the next
-  change to make. Until then release 1.1 (d3d6ab5) is the signed-off
-  design.
+  0.25 pF behind an a21oi_1. The new `retime` stage (1807c75) runs the
+  ECO rounds again after the antenna stage; its first round on that
+  layout's antenna-stage database took setup to +0.001 ns with 0 antenna
+  and router violations, and it has not yet run inside a whole flow.
+  Until then release 1.1 (d3d6ab5) is the signed-off design.
 - The banks of `state0` and `state1` and the SPI reply bank came 0.30 to
   0.49 ns late on a routed database where the cts stage had them within
   0.05 ns. The balancing reads the placement estimate; why these banks
@@ -226,7 +229,7 @@ Other targets:
 | `make cases`, `make cases-check` | regenerate the model-driven test cases, or check the committed ones |
 | `make model` | the Murphi models (outside CI, needs the Debian package `rumur`) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make cts`, `grt`, `route`, `drivers`, `modes`, `antennas`, `finish`, `gds`, `final` | back-end stages to 6_final.odb and 6_final.gds: on the routed database `drivers` gives each output over 1.5 ns of slew or 0.30 pF at the slow corner, and each weak output over 0.6 ns on a path with under 0.5 ns of setup slack, a strong buffer or size, and moves the far loads of a clock net whose clock pins read over 0.18 ns of slew to a buffer of their own, `modes` times `func`, `shift` and `bist` at both corners on extracted parasitics and runs ECO rounds in the failing mode until all are clean (at most four), `antennas` puts diodes beside the gates still over the antenna ratio, and `finish` times all three modes again for the record |
+| `make cts`, `grt`, `route`, `drivers`, `modes`, `antennas`, `retime`, `finish`, `gds`, `final` | back-end stages to 6_final.odb and 6_final.gds: on the routed database `drivers` gives each output over 1.5 ns of slew or 0.30 pF at the slow corner, and each weak output over 0.6 ns on a path with under 0.5 ns of setup slack, a strong buffer or size, and moves the far loads of a clock net whose clock pins read over 0.18 ns of slew to a buffer of their own, `modes` times `func`, `shift` and `bist` at both corners on extracted parasitics and runs ECO rounds in the failing mode until all are clean (at most four), `antennas` puts diodes beside the gates still over the antenna ratio, `retime` runs the rounds of `modes` again on that database with antenna repair in each round, and `finish` times all three modes again for the record |
 | `make signoff` | every stage to GDS, the whole sign-off run and the own checks below, then the pad list check and the hand-off views (outside CI; on eight threads the release run at d3d6ab5 took 140 minutes from synthesis to GDS and `make signoff` 97 minutes more, the sign-off run about 81 minutes of them with its DRC at 4,779 s, runs/22); `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
 | `make scan-shift`, `scan-shift-final` | shift patterns through every chain of the placed or final netlist (Icarus) |
 | `make xprop` | four-state reset simulation of the RTL: no output unknown after reset (Icarus) |
