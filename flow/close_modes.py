@@ -133,8 +133,19 @@ def main():
         name = f"{output}_{number + 1}"
         print(f"modes: round {number + 1} in {mode}, {'setup and hold' if setup else 'hold alone'}, {current} to {name}",
               flush=True)
-        openroad("flow/eco.tcl", {"ECO_MODE": mode, "ECO_INPUT": current, "ECO_OUTPUT": name, "ECO_ANTENNAS": ANTENNAS,
-                                  "ECO_SETUP": str(setup)}, f"{REPORTS}/{name}.log", THREADS)
+        # A round that stops with an error leaves the last database as the
+        # stage's result, and the stage's summary and the final timing keep
+        # its misses: the second retime round on the trial's antenna-stage
+        # database at fb71453 stopped with DPL-0033 (an overlap after the
+        # legalization of a resized flip-flop) after the first had left
+        # func clean.
+        try:
+            openroad("flow/eco.tcl", {"ECO_MODE": mode, "ECO_INPUT": current, "ECO_OUTPUT": name,
+                                      "ECO_ANTENNAS": ANTENNAS, "ECO_SETUP": str(setup)},
+                     f"{REPORTS}/{name}.log", THREADS)
+        except SystemExit as stop:
+            print(f"modes: round {number + 1} stopped ({stop}), {current} is kept", flush=True)
+            break
         current = name
 
     # Keep the last database and its extraction under the stage's name
