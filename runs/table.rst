@@ -285,7 +285,7 @@ Runs
      - 0 router
      - not measured
    * - Clean clone at 5c864fd (global route sizes weak drivers), moved to fb71453 after its route stage, eight threads (runs/23)
-     - final layout and GDS; whole sign-off run: slack and electrical fail (one setup endpoint after the antenna stage, shift hold, 20 clock nets over the fanout limit); power 45.09 mW
+     - final layout and GDS; whole sign-off run SIGNOFF FAIL, 26 passed, slack and electrical fail (one setup endpoint after the antenna stage, shift hold, 20 clock nets over the fanout limit); power 45.09 mW
      - -0.189 (global route); +0.001 (extracted route); +0.005 (drivers stage); +0.008 after the modes stage; -0.773 (final, after the antenna stage)
      - 0.0 (modes stage); -0.8 (final)
      - +0.041 fast in func; -0.191 slow and -0.051 fast in shift (modes stage); -0.169 slow and -0.041 fast in shift (final)

@@ -48,17 +48,19 @@ cell that legalization moved more than 30 um. A clean clone at 5c864fd
 it) then read setup +0.001 ns on the extracted route and went on to a
 final layout with GDS. There sign-off's power check reads 45.1 mW in
 `func`, 42.0% below release 1.1's 77.7 mW, and the layout check 51.7% of
-the core less the corner. It is not signed off: one `func` path in lane 0 that the
-antenna stage's reroute lengthened misses setup by 0.773 ns (one round of the new
-`retime` stage after it took that path to +0.001 ns on the same
-database, 1807c75), `shift` hold
-misses by 0.169 ns at the slow corner because the modes stage never ran a
-`shift` round, and 20 clock nets below gates drive 16 or 32 leaf buffers
-against the fanout limit of 8. The clock tree stage now splits such nets
-(9e8facd) and the modes stage no longer stops before the `shift` round
-(34cd977); those two changes have been run through global route only
-(no fanout miss after the tree; setup -0.181 ns and hold +0.035 ns at the
-fast corner at global route).
+the core less the corner. BIST passes on its final netlist. Its whole
+sign-off run ends SIGNOFF FAIL on slack and electrical alone (26 checks
+pass, DRC and LVS among them). One `func` path in lane 0 that the antenna
+stage's reroute lengthened misses setup by 0.773 ns; one round of a new
+`retime` stage after the antenna stage (1807c75) took that path to
++0.001 ns on the same database. `shift` hold misses by 0.169 ns at the
+slow corner, because the modes stage never ran a `shift` round, and 20
+clock nets below gates drive 16 or 32 leaf buffers against the fanout
+limit of 8. The clock tree stage now splits such nets (9e8facd) and the
+modes stage no longer stops before the `shift` round (34cd977). A clone
+with both reached the drivers stage with no electrical miss and setup
++0.160 ns, but `shift` hold at -0.341 ns before its modes rounds, which
+were not finished (runs/23).
 Release 1.1 (d3d6ab5) stays the signed-off design.
 
 Release 1.0 (commit 3c0dea0, runs/20) also ended SIGNOFF PASS, but its
@@ -152,7 +154,10 @@ Open:
   0.25 pF behind an a21oi_1. The new `retime` stage (1807c75) runs the
   ECO rounds again after the antenna stage; its first round on that
   layout's antenna-stage database took setup to +0.001 ns with 0 antenna
-  and router violations, and it has not yet run inside a whole flow.
+  and router violations, and it has not yet run inside a whole flow. Its
+  second round there stopped with DPL-0033 (an overlap after legalizing
+  a resized flip-flop), whose cause is not traced; such a round now ends
+  the stage with the last database (c63271c), a path not yet run.
   Until then release 1.1 (d3d6ab5) is the signed-off design.
 - The banks of `state0` and `state1` and the SPI reply bank came 0.30 to
   0.49 ns late on a routed database where the cts stage had them within
