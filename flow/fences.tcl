@@ -5,7 +5,11 @@
 # legalizer may leave them far from the macro whose pins they serve. A free
 # cell near the fence joins when repair named it inside the wrapper or when
 # it shares a net with the macro, and a buffer when it shares one with a
-# cell that joined so. Locked cells stay. A cell far from the fence stays
+# cell that joined so. A buffer or delay cell whose every signal net reaches
+# the macro or a cell of the group joins too: hold repair puts delay cells
+# between a wrapper's register and the buffers at the macro pin, and one such
+# cell, left outside the state0 strip, stood 65.7 um from the pin edge in the
+# trial layout at fb71453, over the specification's 60 um. Locked cells stay. A cell far from the fence stays
 # where repair put it, even when named inside the wrapper: repair names the
 # repeaters of a long net after its loads, and pulled into the fence such a
 # repeater left the first part of the net unbuffered (0.54 pF and 3.7 ns
@@ -53,7 +57,7 @@ proc join_fences {{reach 60.0}} {
           incr found
           break
         }
-        if {[fence_neighbour $inst $wrapper $anchors]} {
+        if {[fence_neighbour $inst $wrapper $anchors] || [fence_path_buffer $inst $group $wrapper $anchors]} {
           $group addInst $inst
           lappend added $inst
           incr joined
@@ -96,4 +100,36 @@ proc fence_neighbour {inst wrapper anchors} {
     }
   }
   return 0
+}
+
+# Tell whether a buffer or delay cell lies on a path inside a wrapper: every
+# other pin on each of its signal nets belongs to the macro, to a member of
+# the group or to a cell that joined before, so a repeater of a net that
+# leaves the wrapper never joins
+proc fence_path_buffer {inst group wrapper anchors} {
+  if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set nets 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} {
+        continue
+      }
+      if {!([$neighbour getGroup] eq $group || [dict exists $anchors $neighbour]
+          || ([[$neighbour getMaster] isBlock] && [regexp "(^|\[./\])${wrapper}\[./\]macro\$" [$neighbour getName]]))} {
+        return 0
+      }
+    }
+    incr nets
+  }
+  return [expr {$nets >= 2}]
 }
