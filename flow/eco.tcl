@@ -259,6 +259,16 @@ if {$antennas > 0 && $::env(ECO_ANTENNAS)} {
   set handle [open $reports/${output}_antennas.txt]
   set antenna_nets [regexp -all -inline -line {^Net: (\S+)} [read $handle]]
   close $handle
+  # repair_antennas marks every cell FIRM while it legalizes its diodes and
+  # leaves them so when it stops with an error. After the first retime
+  # round on the trial's antenna-stage database at fb71453, whose first two
+  # attempts stopped with DPL-0036, every cell stood FIRM; in the second
+  # round a resized flip-flop was then never legalized and overlapped its
+  # neighbour (DPL-0033). Each cell's status is put back after the repair.
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+  }
   set repaired 0
   foreach {reach_x reach_y} {20.0 0.0 40.0 8.0 80.0 20.0} {
     set removed [free_decaps $antenna_nets $reach_x $reach_y]
@@ -281,6 +291,15 @@ if {$antennas > 0 && $::env(ECO_ANTENNAS)} {
     }
     puts "eco: took out the $undone diodes of the failed attempt"
   }
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $statuses $name] && [$inst getPlacementStatus] ne [dict get $statuses $name]} {
+      $inst setPlacementStatus [dict get $statuses $name]
+      incr restored
+    }
+  }
+  puts "eco: placement status put back on $restored cells after antenna repair"
   if {!$repaired} {
     error "eco: antenna repair found no site for its diodes"
   }
