@@ -15,10 +15,24 @@ foreach corner {slow_1p08V_125C fast_1p32V_m55C} {
   set text [read $handle]
   close $handle
   regsub -all {max_capacitance\s*:\s*"6.4e-14"} $text {max_capacitance : 0.064} text
-  set handle [open $::env(FLOW_OUT)/lib/$name w]
-  puts -nonewline $handle $text
-  close $handle
-  lappend sram_libs $::env(FLOW_OUT)/lib/$name
+  # Sessions run side by side (the modes stage times three modes at once),
+  # and one that truncated the copy while another read it stopped that one
+  # with STA-0164. The copy is written under a name of this process and
+  # renamed over the old one, which is atomic, and only when it differs.
+  set path $::env(FLOW_OUT)/lib/$name
+  set same 0
+  if {[file exists $path]} {
+    set handle [open $path]
+    set same [expr {[read $handle] eq $text}]
+    close $handle
+  }
+  if {!$same} {
+    set handle [open $path.[pid] w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $path.[pid] $path
+  }
+  lappend sram_libs $path
 }
 
 # Read timing views for the slow and fast corners
