@@ -75,7 +75,37 @@ def misses(figures):
     return failing
 
 
-def next_round(failing, tried=frozenset()):
+def round_antennas(name):
+    """Read the count of nets over the antenna ratio from a round's summary."""
+    path = f"{REPORTS}/{name}_summary.txt"
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 2 and fields[0] == "antenna_violations":
+                return int(fields[1])
+    sys.exit(f"modes: {path} has no antenna_violations")
+
+
+def signature(figures, failing):
+    """Name the misses with their figures, so that a round that changed them counts as new.
+
+    In the release candidate's retime stage at ffcf3fe the first round took
+    two flip-flop outputs over 300 fF down to one buffer output 0.02 pF over
+    its limit (after the round's own diodes) and left one net over the
+    antenna ratio, but the misses kept their names, so the stage stopped
+    with them after one of its four rounds.
+    """
+    named = []
+    for mode, key in sorted(failing):
+        values = figures[mode]
+        if key == "electrical":
+            named.append((mode, key, values["electrical_slow"], values["electrical_fast"]))
+        else:
+            named.append((mode, key, values[key]))
+    return tuple(named)
+
+
+def next_round(failing, tried=frozenset(), named=None):
     """Choose the mode and kind of the next round, or None when all is clean.
 
     A round already run on the same failing checks is passed over, so that
@@ -85,14 +115,16 @@ def next_round(failing, tried=frozenset()):
     shift's hold at -0.191 ns never repaired.
     """
     candidates = []
-    late = [mode for mode, key in failing if key.startswith(("setup", "recovery", "electrical"))]
+    late = [mode for mode, key in failing if key.startswith(("setup", "recovery", "electrical", "antennas"))]
     if any(mode in ("func", "bist") for mode in late):
         candidates.append(("func", 1))
     for mode in MODES:
         if any(m == mode and key.startswith(("hold", "removal")) for m, key in failing):
             candidates.append((mode, 0))
+    if named is None:
+        named = tuple(sorted(failing))
     for action in candidates:
-        if (action, tuple(sorted(failing))) not in tried:
+        if (action, named) not in tried:
             return action
     return None
 
@@ -120,15 +152,24 @@ def main():
     for number in range(rounds + 1):
         figures = time_modes(current)
         failing = misses(figures)
+        if ANTENNAS == "1" and current != source:
+            # A round's reroute can leave a net over the antenna ratio (one
+            # in the release candidate's retime stage at ffcf3fe), which the
+            # timing does not show: it fails the round's database too.
+            antennas = round_antennas(current)
+            figures["func"]["antennas"] = str(antennas)
+            if antennas:
+                failing.append(("func", "antennas"))
         history.append((current, figures, failing))
         print(f"modes: {current}: {len(failing)} failing checks {sorted(failing)}", flush=True)
-        action = next_round(failing, tried)
+        named = signature(figures, failing)
+        action = next_round(failing, tried, named)
         if action is None and failing:
             # Every round that could help has run on these same misses
             print("modes: the rounds changed none of the failing checks, stopping", flush=True)
         if action is None or number == rounds:
             break
-        tried.add((action, tuple(sorted(failing))))
+        tried.add((action, named))
         mode, setup = action
         name = f"{output}_{number + 1}"
         print(f"modes: round {number + 1} in {mode}, {'setup and hold' if setup else 'hold alone'}, {current} to {name}",
@@ -148,7 +189,14 @@ def main():
             break
         current = name
 
-    # Keep the last database and its extraction under the stage's name
+    # Keep the database with the fewest failing checks, the latest of
+    # those, and its extraction under the stage's name: a round may also
+    # make things worse (on the trial's antenna-stage database at fb71453 a
+    # second func round took setup from +0.001 to -0.002 ns).
+    best = min(range(len(history)), key=lambda index: (len(history[index][2]), -index))
+    if history[best][0] != current:
+        print(f"modes: {history[best][0]} has fewer failing checks than {current} and is kept", flush=True)
+        current = history[best][0]
     for suffix in (".odb", "_slow.spef", "_fast.spef", ".spef"):
         shutil.copyfile(f"{OUT}/{current}{suffix}", f"{OUT}/{output}{suffix}")
     with open(f"{REPORTS}/modes_summary.txt", "w") as handle:
@@ -158,8 +206,7 @@ def main():
                 handle.write(" ".join([name, mode] + [f"{key}={value}" for key, value in values.items() if key != "mode"]) + "\n")
             handle.write(f"{name} failing {len(failing)}\n")
     print(open(f"{REPORTS}/modes_summary.txt").read(), flush=True)
-    last_failing = history[-1][2]
-    print(f"modes: {output} from {current}, {len(last_failing)} failing checks left", flush=True)
+    print(f"modes: {output} from {current}, {len(history[best][2])} failing checks left", flush=True)
 
 
 if __name__ == "__main__":

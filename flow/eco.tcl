@@ -255,7 +255,14 @@ proc free_decaps {antenna_nets reach_x reach_y} {
   return $removed
 }
 set diodes_before [dict size [diode_set]]
-if {$antennas > 0 && $::env(ECO_ANTENNAS)} {
+# The reroute after a repair can leave a net over the ratio (one after the
+# first retime round of the release candidate at ffcf3fe, 509 against 200
+# on Metal3 at a BIST collar register of state0), so repair runs up to
+# three passes, each on the nets that the last check named.
+set antenna_pass 0
+while {$antennas > 0 && $::env(ECO_ANTENNAS) && $antenna_pass < 3} {
+  incr antenna_pass
+  puts "eco: antenna pass $antenna_pass, $antennas nets over the ratio"
   set handle [open $reports/${output}_antennas.txt]
   set antenna_nets [regexp -all -inline -line {^Net: (\S+)} [read $handle]]
   close $handle
