@@ -292,3 +292,11 @@ Runs
      - 0
      - 0 router
      - 1,422,611 (final), 51.7% of the core less the corner
+   * - Release candidate at ffcf3fe, clean clone, empty home and build folder, eight threads (runs/23)
+     - final layout and GDS; whole sign-off run SIGNOFF FAIL, 26 passed, antenna and electrical fail on one net (net24503: antenna ratio 509, its buf_2 driver at 618 fF); power 45.09 mW; layout check 52 of 52
+     - -0.120 (global route); -0.032 (extracted route); +0.271 (drivers stage); +0.244 (modes stage); +0.263 (antenna stage); +0.099 (final)
+     - 0.0 (final)
+     - +0.017 fast, +0.060 slow in func; +0.049 slow, +0.017 fast in shift (final)
+     - 0
+     - 0 router; DRC 3 of 3 items
+     - 1,426,795 (final), 51.8% of the core less the corner

@@ -36,31 +36,24 @@ register banks that load in few cycles take their clock through clock gates
 in `clk`), the clock tree balances the gated banks to the ungated registers,
 and the floorplan sets a 2,933.28 um die (8,604,132 um2, 2.0% smaller) from
 the gated netlist's own area (runs/23). The locked testbench, coverage and
-mutant bars and `make equiv` pass on the gated RTL. Two layouts on the
-new die have been made and neither is a release (runs/23). The first
-(clean clone at 71a8053) stopped in the modes stage after the drivers stage
-had made many gated banks late; sign-off's power check on its
-drivers-stage database read 45.3 mW in `func`, 41.7% below release 1.1's
-77.7 mW. For the second, global route sizes up weak drivers on paths near
-failing before detailed routing, and the ECO stages put back a resized
-cell that legalization moved more than 30 um. A clean clone at 5c864fd
-(moved to fb71453 after its route stage, which changed only stages after
-it) then read setup +0.001 ns on the extracted route and went on to a
-final layout with GDS. There sign-off's power check reads 45.1 mW in
-`func`, 42.0% below release 1.1's 77.7 mW, and the layout check 51.7% of
-the core less the corner. BIST passes on its final netlist. Its whole
-sign-off run ends SIGNOFF FAIL on slack and electrical alone (26 checks
-pass, DRC and LVS among them). One `func` path in lane 0 that the antenna
-stage's reroute lengthened misses setup by 0.773 ns; one round of a new
-`retime` stage after the antenna stage (1807c75) took that path to
-+0.001 ns on the same database. `shift` hold misses by 0.169 ns at the
-slow corner, because the modes stage never ran a `shift` round, and 20
-clock nets below gates drive 16 or 32 leaf buffers against the fanout
-limit of 8. The clock tree stage now splits such nets (9e8facd) and the
-modes stage no longer stops before the `shift` round (34cd977). A clone
-with both reached the drivers stage with no electrical miss and setup
-+0.160 ns, but `shift` hold at -0.341 ns before its modes rounds, which
-were not finished (runs/23).
+mutant bars and `make equiv` pass on the gated RTL. Three layouts on the
+new die have been made and none is a release yet (runs/23). The third,
+the release candidate at ffcf3fe, was a clean clone with an empty home
+and build folder running `make signoff THREADS=8 SIGNOFF_CORES=8
+SIGNOFF_RECORD=--record` (213 minutes of flow, 69 of sign-off). Sign-off's
+whole run on it ends **SIGNOFF FAIL on `antenna` and `electrical` alone**,
+with 26 checks passed, among them slack in every mode (setup +0.099 ns
+slow, hold +0.017 ns fast), DRC, LVS, IR drop, clocks and mutants. Its
+power is 45.09 mW in `func`, 42.0% below release 1.1's 77.68 mW, and the
+layout check passes all 52 items at 51.8% utilization of the core less
+the corner. The two misses are one net: a buf_2 that the retime stage's
+repair inserted drives three wrappers' BIST collar address registers,
+at 618 fF against 600 fF, and the net stays at an antenna ratio of 509
+against 200, because its diodes cannot enter the `state0` fence where
+the gate lies. The retime stage had stopped after one round, since its
+misses kept their names; it now runs further rounds when the figures
+change (4b1b79b), which by hand on the candidate's database did not clear
+that net.
 Release 1.1 (d3d6ab5) stays the signed-off design.
 
 Release 1.0 (commit 3c0dea0, runs/20) also ended SIGNOFF PASS, but its
@@ -147,18 +140,18 @@ the four-state reset simulation, the layout check with utilization at
 pad list check and the hand-off views pass.
 
 Open:
-- Release 1.2: a routed run with 9e8facd and 34cd977, then the release
-  run from a clean checkout with `SIGNOFF_RECORD=--record` and `signoff
-  run --release`. The second layout on the new die (runs/23) missed
-  setup by 0.773 ns on one path whose net the antenna stage rerouted to
-  0.25 pF behind an a21oi_1. The new `retime` stage (1807c75) runs the
-  ECO rounds again after the antenna stage; its first round on that
-  layout's antenna-stage database took setup to +0.001 ns with 0 antenna
-  and router violations, and it has not yet run inside a whole flow. Its
-  second round there stopped with DPL-0033 (an overlap after legalizing
-  a resized flip-flop), whose cause is not traced; such a round now ends
-  the stage with the last database (c63271c), a path not yet run.
-  Until then release 1.1 (d3d6ab5) is the signed-off design.
+- Release 1.2: the release candidate at ffcf3fe (runs/23) misses only
+  on one net, `net24503`, over the antenna ratio (509 against 200, its
+  gate inside the `state0` fence, which diodes cannot enter) and behind a
+  buf_2 at 618 fF against 600 fF. A diode for a gate inside a fence must
+  join the fence's group, and the ECO rounds should not leave a buf_2 on a
+  net between wrappers. Then the release run from a clean checkout with
+  `SIGNOFF_RECORD=--record` and `signoff run --release`. Until then
+  release 1.1 (d3d6ab5) is the signed-off design.
+- The kit's antenna deck takes a diode that only a higher metal joins as
+  protection. A stricter copy made at run time reported one net at a
+  ratio of 200.8 (220 taken as acceptable) on the GDS of the trial at
+  fb71453 (runs/23); it has not run on the candidate's GDS.
 - The banks of `state0` and `state1` and the SPI reply bank came 0.30 to
   0.49 ns late on a routed database where the cts stage had them within
   0.05 ns. The balancing reads the placement estimate; why these banks
