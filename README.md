@@ -52,8 +52,13 @@ at 618 fF against 600 fF, and the net stays at an antenna ratio of 509
 against 200, because its diodes cannot enter the `state0` fence where
 the gate lies. The retime stage had stopped after one round, since its
 misses kept their names; it now runs further rounds when the figures
-change (4b1b79b), which by hand on the candidate's database did not clear
-that net.
+change and counts a net over the antenna ratio as a miss (4b1b79b). Run
+by hand on the candidate's antenna-stage database, its second round split
+that net with two buffers and left no miss in any mode (setup +0.261 ns,
+hold +0.049 ns fast in `shift`); sign-off's antenna, electrical, slack,
+clocks and power checks pass on that layout when run alone, and the
+layout check passes 52 of 52. It is not a release run, and DRC and LVS
+were not run on it.
 Release 1.1 (d3d6ab5) stays the signed-off design.
 
 Release 1.0 (commit 3c0dea0, runs/20) also ended SIGNOFF PASS, but its
@@ -140,14 +145,14 @@ the four-state reset simulation, the layout check with utilization at
 pad list check and the hand-off views pass.
 
 Open:
-- Release 1.2: the release candidate at ffcf3fe (runs/23) misses only
-  on one net, `net24503`, over the antenna ratio (509 against 200, its
-  gate inside the `state0` fence, which diodes cannot enter) and behind a
-  buf_2 at 618 fF against 600 fF. A diode for a gate inside a fence must
-  join the fence's group, and the ECO rounds should not leave a buf_2 on a
-  net between wrappers. Then the release run from a clean checkout with
-  `SIGNOFF_RECORD=--record` and `signoff run --release`. Until then
-  release 1.1 (d3d6ab5) is the signed-off design.
+- Release 1.2: the release run from a clean checkout at a commit with
+  4b1b79b, with `SIGNOFF_RECORD=--record`, then `signoff run --release`.
+  The candidate at ffcf3fe missed only on one net, `net24503`, over the
+  antenna ratio (509 against 200) and behind a buf_2 at 618 fF against
+  600 fF; the retime stage of 4b1b79b cleared it by hand on the same
+  database (runs/23). A diode for a gate inside a wrapper fence still
+  cannot stand beside its gate. Until then release 1.1 (d3d6ab5) is the
+  signed-off design.
 - The kit's antenna deck takes a diode that only a higher metal joins as
   protection. A stricter copy made at run time reported one net at a
   ratio of 200.8 (220 taken as acceptable) on the GDS of the trial at
