@@ -301,7 +301,7 @@ Runs
      - 0 router; DRC 3 of 3 items
      - 1,426,795 (final), 51.8% of the core less the corner
    * - Retime stage of 4b1b79b by hand on the candidate's antenna-stage database, then finish and GDS by hand, eight threads (runs/23)
-     - final layout and GDS; sign-off's antenna, electrical, slack, clocks, power, parasitics and constrained pass when run alone (--only); DRC and LVS not run; layout check 52 of 52
+     - final layout and GDS; sign-off's antenna, electrical, slack, clocks, power (45.10 mW), parasitics, placement and routing pass when run alone (--only); DRC and LVS not run; layout check 52 of 52
      - +0.263 (antenna stage); +0.099 (first round); +0.261 (second round, final)
      - 0.0 (final)
      - +0.050 fast, +0.060 slow in func; +0.056 slow, +0.049 fast in shift (final)
