@@ -7,7 +7,7 @@ PYTHON_EXE ?= python3
 SDC_FILES = $(wildcard flow/constraints/*.sdc)
 
 CTS_INPUTS = $(FLOW_DIR)/place.stamp flow/cts.tcl flow/platform.tcl flow/fences.tcl scripts/report_clock_tree.tcl $(SDC_FILES)
-GRT_INPUTS = $(FLOW_DIR)/cts.stamp flow/grt.tcl flow/dont_touch.tcl flow/platform.tcl flow/fences.tcl $(SDC_FILES)
+GRT_INPUTS = $(FLOW_DIR)/cts.stamp flow/grt.tcl flow/dont_touch.tcl flow/weak_drivers.tcl flow/platform.tcl flow/fences.tcl $(SDC_FILES)
 ROUTE_INPUTS = $(FLOW_DIR)/grt.stamp flow/route.tcl flow/platform.tcl
 DRIVERS_INPUTS = $(FLOW_DIR)/route.stamp flow/drivers.tcl flow/weak_drivers.tcl flow/dont_touch.tcl flow/eco_route.tcl flow/extract.tcl flow/platform.tcl \
 	flow/fences.tcl $(SDC_FILES)

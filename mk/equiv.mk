@@ -6,10 +6,18 @@ EQUIV_REFERENCE ?= d3d6ab5
 EQUIV_THREADS ?= 2
 EQUIV_TIMEOUT ?= 300
 EQUIV_BUDGET ?= 840
+# The SPI reply tag, register accesses beside a waiting memory access and
+# the judgement after the last dump record changed these modules' function
+# after release 1.1, so they are named and left unproven. corr_core only
+# wires the tag between the first two, but its inner units' ports then
+# differ from the reference, which the proof cannot match. The bench's
+# spi_reply, spi_waiting and fault_bit runs cover the change.
+EQUIV_REPAIRED ?= spi_target host_regs block_sequencer corr_core
 EQUIV_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 EQUIV_CHECK = python3 scripts/equiv_units.py --reference $(EQUIV_REFERENCE) --liberty $(EQUIV_LIBERTY) \
+	--repaired $(EQUIV_REPAIRED) \
 	--jobs $(EQUIV_THREADS) --timeout $(EQUIV_TIMEOUT) --budget $(EQUIV_BUDGET)
 
 .PHONY: equiv equiv-faults

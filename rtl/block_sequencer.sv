@@ -189,6 +189,8 @@ module block_sequencer #(
 
   // Judgement and mark
   logic                  judge_pending;
+  logic                  checker_ready;
+  logic                  judge;
   logic                  judged;
   logic                  mark_valid;
   logic [3:0]            mark_lane;
@@ -1017,18 +1019,25 @@ module block_sequencer #(
   end
 
   // Judgement
+  // A pass is judged once the checker is done and the dump writer has
+  // written every record of the pass, so that no record of the pass carries
+  // the fault that its judgement raises. checker_ready keeps the checker's
+  // done pulse while the writer is still busy; the checker's outcome holds
+  // until the next pass ends.
 
-  assign mismatch = judge_pending && checker_done && checker_outcome != 2'd0;
+  assign judge = judge_pending && (checker_done || checker_ready) && !writer_busy;
+  assign mismatch = judge && checker_outcome != 2'd0;
   assign fault_raised = mismatch && (pass == 3'd6 || checker_outcome == 2'd3 || block_mismatches != 2'd0);
 
   // Judge the pass and mark a failed lane's channel
   assign mark_set = !(phase == ABORTING || (phase == IDLE && start_pending)) && !(phase == BOUNDARY && pass_end)
-                    && judge_pending && checker_done && mismatch && !fault_raised && checker_outcome == 2'd1
+                    && judge && mismatch && !fault_raised && checker_outcome == 2'd1
                     && lane_loaded[checker_failed_lane[LANE_BITS-1:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       judge_pending <= 1'b0;
+      checker_ready <= 1'b0;
       judged <= 1'b0;
       mark_valid <= 1'b0;
       mark_read_pending <= 1'b0;
@@ -1046,17 +1055,23 @@ module block_sequencer #(
       if (mark_read_pending && store_finished) begin
         mark_read_pending <= 1'b0;
       end
+      if (judge_pending && checker_done) begin
+        checker_ready <= 1'b1;
+      end
       if (phase == ABORTING || (phase == IDLE && start_pending)) begin
         judge_pending <= 1'b0;
+        checker_ready <= 1'b0;
         judged <= 1'b1;
         mark_valid <= 1'b0;
         mark_read_pending <= 1'b0;
         mark_slots_pending <= 1'b0;
       end else if (phase == BOUNDARY && pass_end) begin
         judge_pending <= 1'b1;
+        checker_ready <= 1'b0;
         judged <= 1'b0;
-      end else if (judge_pending && checker_done) begin
+      end else if (judge) begin
         judge_pending <= 1'b0;
+        checker_ready <= 1'b0;
         judged <= 1'b1;
         if (mark_set) begin
           mark_valid <= 1'b1;

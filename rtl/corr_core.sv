@@ -50,7 +50,9 @@ module corr_core #(
   logic [15:0] request_address;
   logic [55:0] request_data;
   logic        request_first;
+  logic        request_tag;
   logic        reply_valid;
+  logic        reply_tag;
   logic [55:0] reply_data;
 
   logic        run;
@@ -234,7 +236,9 @@ module corr_core #(
     .request_address(request_address),
     .request_data(request_data),
     .request_first(request_first),
+    .request_tag(request_tag),
     .reply_valid(reply_valid),
+    .reply_tag(reply_tag),
     .reply_data(reply_data)
   );
 
@@ -247,7 +251,9 @@ module corr_core #(
     .request_address(request_address),
     .request_data(request_data),
     .request_first(request_first),
+    .request_tag(request_tag),
     .reply_valid(reply_valid),
+    .reply_tag(reply_tag),
     .reply_data(reply_data),
     .run(run),
     .soft_reset(soft_reset),

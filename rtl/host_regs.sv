@@ -13,7 +13,9 @@ module host_regs #(
   input  logic [15:0] request_address,
   input  logic [55:0] request_data,
   input  logic        request_first,
+  input  logic        request_tag,
   output logic        reply_valid,
+  output logic        reply_tag,
   output logic [55:0] reply_data,
 
   // Control
@@ -129,6 +131,7 @@ module host_regs #(
   logic        pending;
   logic        superseded;
   logic        memory_busy;
+  logic        access_tag;
   logic        soft_reset_tail;
   logic        serve;
   logic        dump_window;
@@ -175,7 +178,11 @@ module host_regs #(
   assign memory_access = (dump_window && (!request_write || (request_address[8:0] < 9'(CONFIGURATION_WORDS)))) || (state_window && !request_write);
 
   // Serve a request once the soft reset and its release cycle are over
-  assign serve = pending && !memory_busy && !soft_reset && !soft_reset_tail;
+  // A register access is served at once. A memory access waits until the
+  // memory access before it has been answered. A request is served from
+  // the cycle after its arrival, so that a newer request arriving in the
+  // same cycle is never taken for the older one.
+  assign serve = pending && !request_valid && (!memory_access || !memory_busy) && !soft_reset && !soft_reset_tail;
   assign register_write = serve && request_write && !memory_access;
   assign write_ctrl = register_write && (request_address == ADDRESS_CTRL);
   assign write_pps_period = register_write && (request_address == ADDRESS_PPS_PERIOD);
@@ -188,8 +195,9 @@ module host_regs #(
   assign write_inject_tmr = register_write && (request_address == ADDRESS_INJ_TMR);
 
   // Track the pending request
-  // A request that arrives while a memory access is out replaces the one in
-  // the crossing, so the older reply is dropped and the newer request served.
+  // A request that arrives while a memory access is out marks that access
+  // superseded, so its reply is dropped. A request that arrives while an
+  // earlier one still waits replaces it in the crossing (it is overtaken).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
@@ -202,7 +210,7 @@ module host_regs #(
       end else if (serve) begin
         pending <= 1'b0;
       end
-      if (serve) begin
+      if (access_load) begin
         superseded <= 1'b0;
       end else if (request_valid && memory_busy) begin
         superseded <= 1'b1;
@@ -244,12 +252,14 @@ module host_regs #(
       host_dump_data <= '0;
       host_state_first <= 1'b0;
       host_state_address <= '0;
+      access_tag <= 1'b0;
     end else begin
       host_dump_write <= request_write;
       host_dump_address <= request_address[8:0];
       host_dump_data <= request_data;
       host_state_first <= request_first;
       host_state_address <= request_address[8:0];
+      access_tag <= request_tag;
     end
   end
 
@@ -533,15 +543,20 @@ module host_regs #(
     .gated_clk(reply_clk)
   );
 
+  // The reply names the request that it answers by that request's tag
   always_ff @(posedge reply_clk or negedge rst_n) begin
     if (!rst_n) begin
       reply_data <= '0;
+      reply_tag <= 1'b0;
     end else if (reply_register) begin
       reply_data <= register_read_data;
+      reply_tag <= request_tag;
     end else if (reply_dump) begin
       reply_data <= host_dump_read_data;
+      reply_tag <= access_tag;
     end else begin
       reply_data <= host_state_read_data;
+      reply_tag <= access_tag;
     end
   end
 

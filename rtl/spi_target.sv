@@ -17,7 +17,9 @@ module spi_target (
   output logic [15:0] request_address,
   output logic [55:0] request_data,
   output logic        request_first,
+  output logic        request_tag,
   input  logic        reply_valid,
+  input  logic        reply_tag,
   input  logic [55:0] reply_data
 );
 
@@ -56,6 +58,7 @@ module spi_target (
   logic        request_synced;
   logic        request_seen;
   logic        request_strobe;
+  logic        reply_accept;
   logic        reply_level;
   logic [55:0] reply_held;
   logic        request_clk;
@@ -216,35 +219,57 @@ module spi_target (
   );
 
   // Capture the held request on the synchronized strobe
+  // request_tag is the request toggle's level after this request, so that
+  // a reply names the request that it answers.
   always_ff @(posedge request_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       request_write <= 1'b0;
       request_first <= 1'b0;
       request_address <= '0;
       request_data <= '0;
+      request_tag <= 1'b0;
     end else begin
       request_write <= spi_request_write;
       request_first <= spi_request_first;
       request_address <= spi_request_address;
       request_data <= spi_request_data;
+      request_tag <= request_synced;
+    end
+  end
+
+  // Take a reply only for the latest request
+  // A reply that names an earlier request, or that meets a newer request's
+  // strobe, is dropped.
+  assign reply_accept = reply_valid && (reply_tag == request_seen) && !request_strobe;
+
+  // Mark the held reply with the level of the request that it answers
+  // Every request moves the mark to the level of the request before it, so
+  // that the held reply no longer matches the request toggle whether or not
+  // the earlier request was answered (writes and overtaken requests get no
+  // reply). An accepted reply moves the mark to the latest request's level.
+  // The SPI target loads the held reply only while the synchronized mark
+  // equals its request toggle, and zero otherwise.
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      reply_level <= 1'b0;
+    end else if (request_strobe || reply_accept) begin
+      reply_level <= request_seen;
     end
   end
 
   // Gate the reply bank
   clock_gate reply_gate (
     .clk(clk),
-    .enable(reply_valid),
+    .enable(reply_accept),
     .test_enable(scan_mode),
     .gated_clk(reply_clk)
   );
 
-  // Hold the reply, marked with the level of the request it answers
+  // Hold the reply of the latest request
   always_ff @(posedge reply_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
-      reply_level <= 1'b0;
       reply_held <= '0;
     end else begin
-      reply_level <= request_seen;
       reply_held <= reply_data;
     end
   end

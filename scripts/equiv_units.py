@@ -18,6 +18,8 @@ parser.add_argument("--gate-reference", action="store_true",
                     help="compare the reference with itself")
 parser.add_argument("--include", nargs="*", default=[],
                     help="modules proven even where their file is unchanged")
+parser.add_argument("--repaired", nargs="*", default=[],
+                    help="modules whose function was changed on purpose since the reference, left unproven")
 parser.add_argument("--only", nargs="*", default=[],
                     help="instance paths to prove, of the units found")
 parser.add_argument("--liberty", nargs="+", required=True)
@@ -90,6 +92,13 @@ say(f"{len(changed)} of {len(gate_files)} files in {gate_rtl} differ from {refer
 modules = set(arguments.include)
 for path in changed:
     modules.update(re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M))
+
+# Leave out the repaired modules, by name
+unknown = sorted(set(arguments.repaired) - modules)
+if unknown and not arguments.gate_reference:
+    stop(f"repaired modules that do not differ from {reference}: {' '.join(unknown)}")
+for name in sorted(arguments.repaired):
+    say(f"{name} not proven: its function was changed on purpose since {reference}")
 if not modules:
     say("no changed module, nothing to prove")
     print("EQUIV PASS", flush=True)
@@ -126,7 +135,10 @@ if arguments.only:
     if unknown:
         stop(f"no unit {' '.join(unknown)} among the changed instances")
     units = [u for u in units if u["path"] in arguments.only]
-say(f"{len(units)} units, instances of {' '.join(sorted(modules))}")
+
+# Keep the repaired units as black boxes of the units around them
+units = [u for u in units if u["module"] not in arguments.repaired]
+say(f"{len(units)} units, instances of {' '.join(sorted(modules - set(arguments.repaired)))}")
 
 
 # Prove one unit
@@ -190,5 +202,7 @@ say(f"{len(verdicts) - len(failed)} of {len(verdicts)} units equivalent in {time
     f" table {out / 'units.tsv'}")
 for v in failed:
     say(f"  {v['unit']} {v['verdict']}: {v.get('detail', '')} (log {v['log']})")
+if arguments.repaired:
+    say(f"{len(arguments.repaired)} repaired modules not proven: {' '.join(sorted(arguments.repaired))}")
 print("EQUIV FAIL" if failed else "EQUIV PASS", flush=True)
 sys.exit(1 if failed else 0)

@@ -75,7 +75,7 @@ reason = "the SPI request is held until the next request, at least one 56-bit wo
 [[crossing]]
 scheme = "qualified"
 from = ["core.spi.reply_held[*]_reg"]
-reason = "the reply word is held until the next reply and loaded into the SPI shift register on the synchronized reply toggle"
+reason = "the reply word is written in clk only for the latest request, in the cycle in which the reply toggle takes that request's level, and is not written again before the next request; the SPI target loads it only while the synchronized reply toggle equals its request toggle (zero otherwise), at least 16 spi_sck edges after it issued that request and two after the synchronized toggle changed, and issues the next request at that same edge"
 
 [[crossing]]
 scheme = "other"
