@@ -154,8 +154,9 @@ is replayed while the next one fills. A replay is up to seven passes over the
 block. Pass ``p`` (0 to 5) serves channels ``LANES*p`` to ``LANES*p + LANES-1``,
 with channel ``LANES*p + k`` on lane ``k``. The seventh pass (pass 6) runs only
 when a channel of the block was marked for recomputation. A block is replayed
-only while ``CTRL.run`` is 1. A block that swaps in while ``run`` is 0 is counted
-but not replayed.
+only if ``CTRL.run`` is 1 when it swaps in. Clearing ``run`` lets a block whose
+replay has started complete, and the next block to swap in is counted but not
+replayed.
 
 Blocks are numbered from 0, the first block captured after reset, modulo 2^16.
 While block ``n`` is replayed, ``STATUS`` shows ``n``.
@@ -397,6 +398,13 @@ applied tag from B) if its pending initialization is set, and from its state
 otherwise. An initialized state is also written back to bank ``b``, so that a
 recomputation starts from the same state.
 
+Passes 0 to 5 read words A and B and the five state words of each of their
+channels, whether the channel is loaded or not. An initializing channel writes
+its state words instead of reading them, and neither reads nor writes them if
+word B's enable is 0 or B is uncorrectable. An uncorrectable word of a disabled
+or flagged channel is therefore counted, and sets ``IRQ_STATUS`` bit 5, at each
+such read.
+
 A write of word B sets the channel's pending initialization. The load that
 reads word B uses it up, even when B's enable is 0. It is given back, so the
 next load initializes the channel, when an overrun abandons the load before the
@@ -434,7 +442,9 @@ most significant bit first.
      - you sample 56-bit words, from address, address + 1 and so on. Edge ``41 + n`` gives bit ``n`` of the stream
 
 The chip fetches the next word of a read while the current one is shifted out,
-so a read burst has no gaps. A write burst has none either. ``spi_cs_n`` must be
+so a read burst has no gaps. A read frame of ``n`` words at address ``a`` also
+reads words ``a+n`` and ``a+n+1``, and their ECC errors are counted and flag
+channels as in any read. A write burst has no gaps either. ``spi_cs_n`` must be
 high for at least 50 ns between frames.
 
 A read of a memory word must be answered within the turnaround. It returns zero
@@ -446,7 +456,8 @@ word is overtaken by the next one.
 Registers
 ---------
 
-Registers are 56 bits wide. Bits not listed read 0 and ignore writes.
+Registers are 56 bits wide. Bits not listed read 0 and ignore writes, and so
+do addresses not in the table.
 
 .. list-table::
    :header-rows: 1
@@ -518,7 +529,7 @@ Registers are 56 bits wide. Bits not listed read 0 and ignore writes.
    * - 0x000F
      - ``TCAP``
      - RO
-     - 26:0 time counter, 42:27 block number and 52:43 fill word index at the last rising ``tcap``
+     - 26:0 time counter, 42:27 number of the block being filled and 52:43 count of its words already written, at the last rising ``tcap``
    * - 0x0010
      - ``BIST_STATUS``
      - RO
@@ -548,29 +559,39 @@ Registers are 56 bits wide. Bits not listed read 0 and ignore writes.
      - RO
      - start-of-block state of the block being replayed, from bank ``b``
 
+An event that comes in the cycle of a write of 1 to its ``IRQ_STATUS`` bit is
+kept, and the bit stays set.
+
 The counters in ``COUNTS``, ``ECC`` and ``BLOCK_CYCLES`` stop at their largest
 value. ``COUNTS.faults`` counts every judgement that raises ``fault``, also once
-the fault state is set. ``STATUS.replaying`` is high from the start of a block
-that is replayed until the block completes or is abandoned. ``BLOCK_CYCLES``
-counts from the cycle of the block start to the completion of the block, about
-two cycles after the last store request.
+the fault state is set. ``COUNTS.recomputations`` counts each seventh pass when
+it starts, also one that an overrun then abandons. ``STATUS.replaying`` is high
+from the start of a block that is replayed until the block completes or is
+abandoned. ``BLOCK_CYCLES`` counts from the cycle of the block start to the
+completion of the block, about two cycles after the last store request.
 
 Your state reads always come from the current bank ``b``. ``STATE_BLOCK`` is
-latched at the first state word of a read frame. ``torn`` is set when ``b``
-toggles during the frame, or when an initialization write-back to the frame's
-channel is granted during the frame or was under way at its first word. It
-stays set until the first word of the next frame. A torn frame may mix banks or
-states, so read it again.
+latched at the first state word of a read frame. Between replays it names the
+block after the last completed one. ``torn`` is set when ``b`` toggles, or when
+an initialization write-back to the frame's channel is granted, at any time
+from the frame's first word until the first word of the next state frame, so
+read ``STATE_BLOCK`` right after the frame. It is also set when such a
+write-back was under way at the first word. A torn frame may mix banks or
+states, or may not be the start-of-block state of the block named, so read it
+again. Before the first state frame after ``rst_n`` or a BIST, ``torn`` has no
+meaning, and it is set at the first toggle of ``b``.
 
 The ``INJ_LANE`` sample is 16 x word + the index of the sample in the word,
-counted from the start of the pass. Kind 1 flips the bit of ``A`` after sample
-``s`` has been added, and kind 2 flips the bit of the product of sample ``s``.
-Products are 5 bits wide. A bit beyond the width of its register, or tap 6 or 7,
-still fires and clears arm, but flips nothing.
+counted from the start of the pass. Kind 1 flips the bit of ``A`` before sample
+``s`` is added, and kind 2 flips the bit of the product of sample ``s``.
+Products are 5 bits wide. Kinds 3 and 4 ignore the lane. A bit beyond the width
+of its register, tap 6 or 7, a kind other than 1 to 4, or a lane of ``LANES``
+or more with kind 1 or 2 still fires and clears arm, but flips nothing.
 
 ``INJ_MEM`` memory 0 flips the next write to that address in either state bank,
 the store bank first if both are written in one cycle. The writes that clear
-the memories are never flipped.
+the memories are never flipped. With flip both set and the two bit numbers
+equal, that bit is flipped once.
 
 .. list-table:: ``INJ_TMR`` register numbers
    :header-rows: 1
@@ -652,6 +673,13 @@ fewer than 30,000 ``clk`` cycles. ``bist_pass`` is then high if every memory
 passed. Both hold until the next start. After the BIST the chip clears the
 memories as after reset.
 
+The BIST resets the replay engine as ``rst_n`` does, and the block count
+restarts at the first complete word after the BIST ends. The ring, ``RD_PTR``,
+``COUNTS``, ``ECC``, ``BLOCK_CYCLES``, ``CH_ERR``, the pending initializations,
+the fault state and ``STATE_BLOCK`` are cleared, and bank ``b`` is 0.
+``IRQ_STATUS`` (to which the BIST adds bit 7), ``IRQ_ENABLE``, ``CTRL.run``,
+the time base, ``TCAP``, ``INJ_LANE`` and ``INJ_MEM`` are kept.
+
 Resets
 ------
 
@@ -666,7 +694,7 @@ Resets
      - Clears every flip-flop at once in all three domains. ``clk`` logic is released at the third rising ``clk`` edge after ``rst_n`` rises, and ``fe_clk`` logic at the third rising ``fe_clk`` edge. The chip then clears the state and dump memories (512 cycles). Register accesses are served at once. Memory writes wait until the clearing ends, and memory reads return zero until then
    * - soft reset
      - 16 ``clk`` cycles, timed by the chip
-     - Resets the replay, fill, checksum, checker, ring and status logic in ``clk``, and clears ``IRQ_STATUS``, ``TCAP``, ``INJ_LANE`` and ``INJ_MEM``. It keeps ``CTRL.run``, ``IRQ_ENABLE``, ``PPS_PERIOD``, ``PPS_WIDTH``, the time counter, the memories, state bank ``b``, the per-channel flags, the BIST results and every crossing. Channels therefore resume from their latest stored state while the block count restarts. A host access that arrives during it is served when it ends, and a memory read returns zero
+     - Resets the replay, fill, checksum, checker, ring and status logic in ``clk``, and clears ``IRQ_STATUS``, ``TCAP``, ``INJ_LANE``, ``INJ_MEM``, ``COUNTS``, ``ECC``, ``BLOCK_CYCLES`` and the fault state. It keeps ``CTRL.run``, ``IRQ_ENABLE``, ``PPS_PERIOD``, ``PPS_WIDTH``, the time counter, the memories, state bank ``b``, ``STATE_BLOCK``, the per-channel flags, the BIST results and every crossing. Channels therefore resume from their latest stored state while the block count restarts. A host access that arrives during it is served when it ends, and a memory read returns zero
    * - ``spi_cs_n`` high
      - 50 ns
      - Resets the SPI frame logic only. A frame in progress is abandoned. A partial word is dropped

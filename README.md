@@ -200,11 +200,13 @@ Open:
 - About 400 nets still detour around the SRAM columns, which repair
   buffers rather than avoids (runs/18); no channel or placement of their
   ends was tried.
-- The cell count is 2.6 times the plan. The worst block, with a seventh
-  pass and initialization on every channel, measures 115,556 cycles, 444
-  under the target (runs/13); at ten lanes the measured per-lane rates
-  leave no margin (an estimate, since the model and the bench run at six
-  lanes).
+- The cell count is 2.6 times the plan. The worst block (every channel
+  initialized, a seventh pass, an epoch on one of the last ten samples of
+  every pass on every lane, and the host reading both memories without a
+  pause) takes 115,552 to 115,559 cycles at `LANES` = 6 (441 to 448
+  under the 116,000 target) and 115,949 at `LANES` = 9 (51 under), so the
+  block budget holds for `LANES` 6 to 9. At `LANES` = 10 it takes 116,049
+  to 116,083 cycles, 49 to 83 over the target.
 - The package lead numbers in the integration notes' pad list count
   counter-clockwise from the north end of the west side; no package
   drawing was checked.
