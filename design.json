@@ -74,7 +74,9 @@
       "+test=inject_lane",
       "+test=inject_checksum",
       "+test=inject_tmr_ecc",
-      "+test=drift"
+      "+test=drift",
+      "+test=spi_bist",
+      "+test=fault_bit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -319,7 +319,9 @@ For each pass the sequencer does, in order:
 
 1. wait for pending dumps, then store the previous pass's lanes to the write
    bank (five words a lane);
-2. judge the previous pass from the checker;
+2. judge the previous pass from the checker once the dump writer is idle, so
+   that every record of that pass is written before the pass can raise a
+   fault;
 3. load the channels of this pass (configuration A and B from the dump memory,
    five state words from bank ``b``, with initialization write-back);
 4. stream 1,023 words while the checksum accumulates;
@@ -431,9 +433,9 @@ by itself.
      - ``sync_2ff`` in ``clk``
      - command, address and 56-bit write word, stable until the next request, at least one 56-bit word later
    * - SPI reply, ``clk`` to ``spi_sck``
-     - toggle
+     - level of the request answered
      - ``sync_2ff`` in ``spi_sck``
-     - 56-bit read word, stable until the next reply
+     - 56-bit read word, written only for the latest request and stable until the next request
    * - ``tcap``, ``bist_start``
      - level, rising edge detected in ``clk``
      - ``sync_2ff``
@@ -456,6 +458,16 @@ A word read over SPI must be back before the first data edge, sixteen
 three ``clk`` cycles to cross, the memory access waits for at most one core
 access and takes three cycles plus one for the decoder, and the reply takes two
 ``spi_sck`` edges, about 25 + 67 + 100 = 192 ns.
+
+Each request carries the level of the request toggle after it, and
+``host_regs`` returns that level with the reply. ``spi_target`` keeps a reply
+only if it names the latest request, and every new request sets the reply
+level to that of the request before it, so a write or an overtaken read is
+never taken for the next read's reply. The SPI side loads the held word while
+the synchronized reply level equals its request toggle, and zero otherwise.
+``host_regs`` serves a register access at once and a memory access once the
+memory access before it is answered. A memory access that any newer request
+overtakes while it is out loses its reply.
 
 In ``scan_mode`` the ``clock_mux`` instances put the ``fe_clk`` and ``spi_sck``
 domains on ``clk``, so every chain shifts on one clock and the crossings are

@@ -4,13 +4,15 @@ set -u
 root="$(cd "$(dirname "$0")/.." && pwd)"
 build="${BENCH_BUILD:-$root/build/bench}"
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
-runs=(workload bist spi resets timebase overrun inject_lane inject_checksum inject_tmr_ecc drift)
+runs=(workload bist spi resets timebase overrun inject_lane inject_checksum inject_tmr_ecc drift spi_bist fault_bit)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
 # Build
+# Remove the last binary first, so that a failed build never runs it
 mkdir -p "$build"
+rm -f "$build/obj/Vkankan_corr_tb"
 echo "building the bench in $build"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module kankan_corr_tb -Mdir "$build/obj" -j 3 \
