@@ -175,9 +175,9 @@ def correlate_scalar(state, config, in_phase, quadrature, upset=None):
             product = wiped[t] * (1 - 2 * taps[t])
             if upset and upset.kind == INJECT_PRODUCT and upset.sample == s and upset.tap == t:
                 product = flip_product(product, upset.bit)
-            sums[t] = (sums[t] + product) & SUM_MASK
             if upset and upset.kind == INJECT_ACCUMULATOR and upset.sample == s and upset.tap == t:
                 sums[t] ^= 1 << upset.bit
+            sums[t] = (sums[t] + product) & SUM_MASK
 
         # Advance the oscillators
         phi = (phi + config.carrier) & PHASE_MASK
@@ -264,7 +264,7 @@ def correlate_vector(state, config, in_phase, quadrature, upset=None, products_o
     cumulative = [np.cumsum(p) for p in products]
     if upset and upset.kind == INJECT_ACCUMULATOR:
         running = cumulative[upset.tap]
-        value = int(running[upset.sample]) & SUM_MASK
+        value = (int(running[upset.sample - 1]) if upset.sample > 0 else 0) & SUM_MASK
         running[upset.sample:] += ((value ^ (1 << upset.bit)) - value)
 
     # Find the epochs

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ca_code import first_chips_octal
 from kankan_model import (BLOCK_SAMPLES, BLOCK_WORDS, CHANNELS, INJECT_ACCUMULATOR, INJECT_PLAIN,
-                          INJECT_PRODUCT, INJECT_WEIGHTED, LANES, PASSES, RING_RECORDS, ChannelState, Chip,
+                          INJECT_PRODUCT, INJECT_WEIGHTED, LANES, PASSES, RING_RECORDS, SUM_MASK, ChannelState, Chip,
                           ConfigA, Record, Upset, correlate_scalar, correlate_vector, judge, unpack_samples)
 from signal_source import Satellite, frequency_words, pack_words, start_words, synthesize, tracking_words
 
@@ -74,6 +74,19 @@ for n, (config_a, config_b) in enumerate(cases):
     vector = correlate_vector(state, config_a, in_phase, quadrature, upset)
     scalar = correlate_scalar(state, config_a, in_phase, quadrature, upset)
     check(f"scalar equals vector, channel case {n}", vector == scalar)
+
+# An accumulator upset flips the bit before its sample is added
+# The sample's product is odd, so a flip of bit 0 after the addition would
+# leave the sum 2 away.
+config_a, config_b = cases[0]
+products = correlate_vector(ChannelState.from_config(config_b), config_a, in_phase, quadrature, products_only=True)
+flip_bit, flip_tap = 0, 2
+flip_sample = 9000 + int(np.nonzero(products[flip_tap][9000:] % 2)[0][0])
+before = int(np.sum(products[flip_tap][:flip_sample])) & SUM_MASK
+expected = (((before ^ (1 << flip_bit)) + int(np.sum(products[flip_tap][flip_sample:]))) & SUM_MASK)
+flipped = Upset(0, 0, INJECT_ACCUMULATOR, 0, flip_tap, flip_bit, flip_sample)
+_, _, totals = correlate_vector(ChannelState.from_config(config_b), config_a, in_phase, quadrature, flipped)
+check("accumulator upset before its sample", totals[flip_tap] == expected, (totals[flip_tap], expected))
 
 # An epoch at the last sample leaves a zero partial
 edge = start_words(4, 0.0)
