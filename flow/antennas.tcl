@@ -111,7 +111,7 @@ while {$nets_over > 0 && $passes < 3} {
   puts "antennas: pass $passes, $nets_over nets over the ratio, $added diodes, $decaps decap cells taken out"
   eco_legalize
   eco_unroute
-  global_route -end_incremental -congestion_report_file $reports/${output}_congestion_$passes.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/${output}_congestion_$passes.rpt
   filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose

@@ -296,7 +296,7 @@ puts "drivers: $clock_split clock nets split, $clock_resized clock drivers resiz
 # Legalize and route the changes
 eco_legalize
 set nets [eco_unroute]
-global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${output}_congestion.rpt
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose

@@ -168,7 +168,12 @@ dict for {name net} $nets {
 puts "eco: $touched cells changed, [dict size $nets] nets unrouted"
 
 # Route the changed nets globally
-global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
+# Congestion is allowed, as in the global-route stage, and left to the
+# detailed router, whose violations are counted below. The shift hold round
+# on the modes database of 9bc42b9 stopped with GRT-0116 after 72 hold
+# buffers in the strip of the SPI target; with the congestion allowed the
+# detailed router ended with no violation.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${output}_congestion.rpt
 
 # Refill the free sites with decap cells ahead of routing
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
