@@ -30,35 +30,27 @@ final netlist (`make bist-final`), and so do the scan shift simulation of
 the final netlist, the four-state reset simulation, the layout check (51
 of 51 items) and the static drop in `bist`.
 
-**Release 1.2 is under way and not yet named.** Since release 1.1, 147
-register banks that load in few cycles take their clock through clock gates
-(160 gates with the lane and capture gates, 7,339 of the 10,221 flip-flops
-in `clk`), the clock tree balances the gated banks to the ungated registers,
-and the floorplan sets a 2,933.28 um die (8,604,132 um2, 2.0% smaller) from
-the gated netlist's own area (runs/23). The locked testbench, coverage and
-mutant bars and `make equiv` pass on the gated RTL. Three layouts on the
-new die have been made and none is a release yet (runs/23). The third,
-the release candidate at ffcf3fe, was a clean clone with an empty home
-and build folder running `make signoff THREADS=8 SIGNOFF_CORES=8
-SIGNOFF_RECORD=--record` (213 minutes of flow, 69 of sign-off). Sign-off's
-whole run on it ends **SIGNOFF FAIL on `antenna` and `electrical` alone**,
-with 26 checks passed, among them slack in every mode (setup +0.099 ns
-slow, hold +0.017 ns fast), DRC, LVS, IR drop, clocks and mutants. Its
-power is 45.09 mW in `func`, 42.0% below release 1.1's 77.68 mW, and the
-layout check passes all 52 items at 51.8% utilization of the core less
-the corner. The two misses are one net: a buf_2 that the retime stage's
-repair inserted drives three wrappers' BIST collar address registers,
-at 618 fF against 600 fF, and the net stays at an antenna ratio of 509
-against 200, because its diodes cannot enter the `state0` fence where
-the gate lies. The retime stage had stopped after one round, since its
-misses kept their names; it now runs further rounds when the figures
-change and counts a net over the antenna ratio as a miss (4b1b79b). Run
-by hand on the candidate's antenna-stage database, its second round split
-that net with two buffers and left no miss in any mode (setup +0.261 ns,
-hold +0.049 ns fast in `shift`); sign-off's antenna, electrical, slack,
-clocks and power checks pass on that layout when run alone, and the
-layout check passes 52 of 52. It is not a release run, and DRC and LVS
-were not run on it.
+**The next release is under way and not yet named.** Since release 1.1,
+147 register banks that load in few cycles take their clock through clock
+gates (160 gates with the lane and capture gates, 7,339 of the 10,221
+flip-flops in `clk`), the clock tree balances the gated banks to the
+ungated registers, and the floorplan sets a 2,933.28 um die (8,604,132 um2,
+2.0% smaller) from the gated netlist's own area (runs/23). The release
+candidate of that RTL at ffcf3fe ended sign-off with SIGNOFF FAIL on one
+net's antenna ratio and its driver's capacitance, at 45.09 mW in `func`
+(42.0% below release 1.1's 77.68 mW) and 51.8% utilization (runs/23).
+Commit 9bc42b9 then repaired the SPI host port and the judgement of a
+pass (below and runs/24), and the twelve bench runs, coverage and the
+mutant bars pass on the repaired RTL.
+
+The layout of the repaired RTL, a clean clone of 9bc42b9 with an empty
+home and build folder running `make signoff THREADS=8 SIGNOFF_CORES=8`,
+came through global routing with no overflow and through the drivers,
+modes and antenna stages with three misses that the candidate did not
+have: setup -0.112 ns on lane 3's code generator gate enable, hold
+-0.031 ns in `shift` on the SPI request bank, and five pins of one
+detoured net over their slew limit (runs/24). Its whole sign-off run was
+not made.
 Release 1.1 (d3d6ab5) stays the signed-off design.
 
 Release 1.0 (commit 3c0dea0, runs/20) also ended SIGNOFF PASS, but its
@@ -103,8 +95,22 @@ in the clock tree and 41.5 mW in the flip-flops, most of it on clock
 edges at which a register held its value (runs/23). What is seen at the
 pins does not change: the locked testbench passes unchanged, and `make
 equiv` proves every changed unit sequentially equivalent to its release 1.1
-form with each gate modelled as its enable. f95a815 is the last commit that
-changed rtl/.
+form with each gate modelled as its enable.
+
+Commit 9bc42b9 repaired two faults of that RTL. A read over SPI that was
+not answered within the turnaround could load an earlier request's reply,
+and register accesses waited behind a memory access held up by a BIST, a
+clearing or a soft reset, so that writes were lost and reads answered
+wrongly. Each request now carries its level of the request toggle, a reply
+is kept only for the latest request, and register accesses are served at
+once. The sequencer also judged a pass before the dump writer had written
+the pass's last records, so records of epochs on the pass's last samples
+carried the fault that the judgement raised; it now waits for the writer. The testbench's `spi_bist`
+and `fault_bit` runs fail on the RTL before 9bc42b9 and pass on it. The
+four modules that changed there (`spi_target`, `host_regs`,
+`block_sequencer` and `corr_core`, which wires the new tag) are left out
+of `make equiv` by name, since their function or their inner units' ports
+differ from release 1.1. 9bc42b9 is the last commit that changed rtl/.
 
 ## Targets and results
 
@@ -118,7 +124,7 @@ changed rtl/.
 | block time | at most 116,000 cycles | 115,556 cycles, worst block of the workload run (block 0: every channel initialized, a seventh pass, a dump pending on every lane at every pass end), 444 under the target; the specification's budget now takes the measured writer and loads | sign-off bench, `make bench-phases`, runs/13 |
 | memory BIST | under 30,000 cycles | 10,251 cycles; passes in netlist simulation (sign-off's gate simulation) and on the final netlist of the release run at d3d6ab5 (`make bist-final`, zero delay, 772 s) | sign-off bench and gatesim, runs/22, runs/16 |
 | coverage | 90% of lines and branches | passes, in CI | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 (whole sign-off run of the release run at d3d6ab5, with the overrun run's host-order check); the six survivors left change no output under any input (runs/21) | sign-off mutants, runs/22, runs/21, runs/05 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 (whole sign-off run of the release run at d3d6ab5, with the overrun run's host-order check); the six survivors left change no output under any input (runs/21). On the repaired RTL at 255fbd8, 27 of 30 and 16 of 20, with seven survivors that change no output (runs/24) | sign-off mutants, runs/22, runs/21, runs/24, runs/05 |
 | cells | about 31,000 | 79,653 in the synthesized netlist at six lanes (ac020d9), 80,201 at the freeze. The planned size is corrected to about 80,000. The hold logic in front of registers that keep their value is 7,545 of the 79,627 cells of release 1.1 (9.5%); the excess over the plan is the lanes' datapath (23,233 cells besides flip-flops, holds and buffers), the pass checker (12,425) and the checksum unit (6,716) (runs/23). With the clock-gated banks synthesis gives about 69,000 cells at f95a815 | sign-off size, runs/synth_lanes.rst, runs/14, runs/23 |
 | utilization | 52% | 51.9% of the core less the reserved corner on the final layout of the release run at d3d6ab5 (sign-off's figure over the whole core 51.0%); 52.7% at 3c0dea0; 51.4% when placed at the freeze | `make check-layout`, runs/22, runs/20, runs/08 |
 | die and core | fixed at RTL freeze from 52%; die area at most 8,783,000 um2 | die 2,963.52 um (8,782,451 um2), core 2,237.76 um, set in the floorplan; the floorplan prints the utilization they give, 50.8% with the expected growth at ac020d9 | runs/08, runs/17 |
@@ -134,7 +140,7 @@ The design is one flat level, so its flat timing is the sign-off timing itself.
 
 Closed: the specification and interface (doc/), the reference model and
 generated cases (model/, tests/cases/), the full RTL at six lanes (frozen),
-the self-checking testbench with ten runs that pass on the RTL and on both
+the self-checking testbench with twelve runs that pass on the RTL and on both
 netlists, the Murphi models, the flow from synthesis to GDS with drivers,
 modes and antenna stages, and release 1.1: the whole sign-off run of the
 release run at d3d6ab5 (SIGNOFF PASS, `signoff/pending` empty,
@@ -145,14 +151,22 @@ the four-state reset simulation, the layout check with utilization at
 pad list check and the hand-off views pass.
 
 Open:
-- Release 1.2: the release run from a clean checkout at a commit with
-  4b1b79b, with `SIGNOFF_RECORD=--record`, then `signoff run --release`.
-  The candidate at ffcf3fe missed only on one net, `net24503`, over the
-  antenna ratio (509 against 200) and behind a buf_2 at 618 fF against
-  600 fF; the retime stage of 4b1b79b cleared it by hand on the same
-  database (runs/23). A diode for a gate inside a wrapper fence still
-  cannot stand beside its gate. Until then release 1.1 (d3d6ab5) is the
-  signed-off design.
+- The next release: a layout of the repaired RTL that meets every bar,
+  then the release run from a clean checkout with
+  `SIGNOFF_RECORD=--record` and `signoff run --release`. The layout of
+  9bc42b9 (runs/24) came through its modes stage with three misses that
+  the candidate at ffcf3fe did not have. Setup misses by 0.112 ns on the
+  enable of lane 3's code generator gate, whose clock arrives 1.17 ns
+  before its launching register's, through a carry chain that the
+  placement spread. Five loads of the dump store's `access_data[50]` read
+  2.62 ns of slew against 2.51 ns, because the register sits above the
+  right SRAM column and its loads below it, so the route goes round the
+  column (4.0 mm, 0.69 pF). Hold in `shift` misses by 0.031 ns on the SPI
+  request bank, where the hold round's incremental global route stopped on
+  congestion; e431468 lets that route continue, which mended the round by
+  hand. A diode for a gate inside a wrapper fence still cannot stand
+  beside its gate. Until then release 1.1 (d3d6ab5) is the signed-off
+  design.
 - The kit's antenna deck takes a diode that only a higher metal joins as
   protection. A stricter copy made at run time reported one net at a
   ratio of 200.8 (220 taken as acceptable) on the GDS of the trial at
@@ -161,10 +175,6 @@ Open:
   0.49 ns late on a routed database where the cts stage had them within
   0.05 ns. The balancing reads the placement estimate; why these banks
   came later on the routes is not traced yet (runs/23).
-- Two mutants of the gated RTL's draw change what the pins show under
-  inputs that the locked testbench does not apply: 31 (an `RD_PTR` write of
-  128 or 144) and 97 (a channel with two records in its failed pass). Both
-  count against the bars, which pass at 26 of 30 and 16 of 20 (runs/23).
 - With `scan_mode` high every clock gate passes the clock, so in scan
   capture a gated bank loads where release 1.1's hold multiplexer held.
   Shift is unaffected; the equivalence proof covers `scan_mode` low only.
@@ -183,16 +193,18 @@ Open:
   (the SRAM clock pins of `state0` read 0.715 ns of slew at the slow
   corner on the routed database, 0.134 ns after the split). A leaf that
   drives SRAM clock pins should keep buf_8 (runs/22).
-- Six mutants survive the draw (4, 7, 96, 101, 106 and 109: the
-  broadcast's `valid_three` reset, the dump writer's step bound and
-  `replaced` bit on discard, the lane's clock-gate enable and
-  `chip_previous` load, and the sequencer's `SOURCE_DUMP` match). runs/21
-  argues that none of them changes an output under any input, and the
-  arguments for 7, 101, 106 and 109 were checked with ABC's `pdr` on
-  scratch models outside the project (a miter of 7 stayed undecided). No
-  test can catch them, and the bars pass with them counted. The seventh,
-  the state store's `host_served_last` (110), is caught by the overrun run
-  since d790685.
+- Seven mutants survive the draw of the current RTL (4, 6, 15, 96, 101,
+  103 and 109: the broadcast's `valid_three` reset, the dump writer's step
+  bound and `replaced` bit on discard, the sample buffer's select load, the
+  lane's clock-gate enable, the host port's `access_tag` reset and the
+  sequencer's `SOURCE_DUMP` match). runs/23 and runs/24 argue that none of
+  them changes an output under any input, with formal models outside the
+  project for all but 103 (the miters of 6 and 96 stayed undecided, and
+  their unreachable states were proved, and 15 was proved with
+  `scan_mode` low only). No test can catch them, and the
+  bars pass with them counted (27 of 30 and 16 of 20 at 255fbd8). The
+  survivors 31 and 97 of the gated RTL are caught by the `spi_bist` and
+  `fault_bit` runs since 255fbd8.
 - The global route estimate was 0.035 ns pessimistic on setup and
   0.073 ns optimistic on hold against the extraction (runs/22), and the
   modes stage repaired the hold. The 0.16 to 0.26 ns between the estimate
@@ -249,7 +261,7 @@ Other targets:
 | `make port-timing` | sets the Liberty models' port figures beside sign-off's slacks |
 | `make bist-final` | the BIST run on the final netlist, zero delay, in Verilator (13 to 20 minutes in runs/20 and runs/22) |
 | `make bench-lanes` | elaborate the core at `LANES` 6 to 10 |
-| `make equiv`, `equiv-faults` | prove every unit whose RTL differs from release 1.1 (d3d6ab5, taken from the repository's history) sequentially equivalent to its release 1.1 form in Yosys, each clock gate modelled as its enable and `scan_mode` low (34 units in 45 s on two threads); plant a dropped enable term and see it reported not equivalent |
+| `make equiv`, `equiv-faults` | prove every unit whose RTL differs from release 1.1 (d3d6ab5, taken from the repository's history) sequentially equivalent to its release 1.1 form in Yosys, each clock gate modelled as its enable and `scan_mode` low, less the modules named in `EQUIV_REPAIRED` (30 units in 46 s on three threads); plant a dropped enable term and see it reported not equivalent |
 | `make duty` | each register bank's load duty over the workload run, from line coverage of the bench on a netlist whose holds Yosys turned into enables (RTL of d3d6ab5 by default, `GATING_COMMIT`) |
 | `make hold-banks`, `gate-break-even`, `gating-estimate` | flip-flops that hold their value by bank and unit on a synthesized netlist, the width and duty at which a clock gate pays from the kit's Liberty, and each bank's estimated saving |
 | `make power-units POWER_DIR=...`, `select-buffers SELECT_ODB=...` | sign-off's `power/instances.tsv` summed by unit and group, and the buffers that repair added on hold selects and gate enables of a database |
