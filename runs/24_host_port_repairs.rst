@@ -126,7 +126,19 @@ drivers            1,637     -0.012               -0.132 fast, -0.134    +0.271,
 modes              3,329     -0.112               +0.043 fast; shift     +0.244, +0.029; shift +0.054
                                                   -0.031 fast, 5 pins
                                                   over their slew limit
+antennas           1,889     -0.110               +0.051 fast; shift     +0.263, +0.029; 468 diodes
+                                                  -0.031 fast, 7 pins;
+                                                  507 diodes, no net
+                                                  over the ratio
+retime, round 1    about     -0.097               +0.050 fast; shift     +0.099, +0.017 (one round)
+                   2,100                          -0.031 fast, 6 pins
+retime, round 2    about     -0.096               +0.048 fast; shift
+                   2,200                          -0.031 fast, 6 pins
 =================  ========  ===================  =====================  ============================
+
+The run was stopped in the retime stage's third round (``func``), which
+had reached the same misses twice, so this layout has no final database,
+GDS or sign-off run.
 
 The global route had no overflow. Three misses came through the modes
 stage, and none was in the candidate's run.

@@ -308,3 +308,11 @@ Runs
      - 0
      - 0 router; DRC not run
      - 1,426,969 (final), 51.8% of the core less the corner
+   * - Repaired RTL at 9bc42b9, clean clone, empty home and build folder, eight threads (runs/24)
+     - retime stage, stopped in its third round; no final database, GDS or sign-off run
+     - -0.770 (global route); -0.589 (extracted route); -0.012 (drivers stage); -0.112 (modes stage); -0.110 (antenna stage); -0.096 (second retime round)
+     - -0.096 (second retime round)
+     - +0.048 fast in func; -0.031 fast in shift (second retime round)
+     - 0
+     - 0 router
+     - not measured

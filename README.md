@@ -49,8 +49,11 @@ came through global routing with no overflow and through the drivers,
 modes and antenna stages with three misses that the candidate did not
 have: setup -0.112 ns on lane 3's code generator gate enable, hold
 -0.031 ns in `shift` on the SPI request bank, and five pins of one
-detoured net over their slew limit (runs/24). Its whole sign-off run was
-not made.
+detoured net over their slew limit (runs/24). Two rounds of the retime
+stage left -0.096 ns, -0.031 ns and six pins, and the run was stopped in
+its third round, so it has no final layout and no sign-off run. The
+shift hold round had stopped on a congested incremental global route,
+which e431468 lets continue.
 Release 1.1 (d3d6ab5) stays the signed-off design.
 
 Release 1.0 (commit 3c0dea0, runs/20) also ended SIGNOFF PASS, but its
@@ -140,8 +143,8 @@ The design is one flat level, so its flat timing is the sign-off timing itself.
 
 Closed: the specification and interface (doc/), the reference model and
 generated cases (model/, tests/cases/), the full RTL at six lanes (frozen),
-the self-checking testbench with twelve runs that pass on the RTL and on both
-netlists, the Murphi models, the flow from synthesis to GDS with drivers,
+the self-checking testbench with twelve runs that pass on the RTL (the ten
+runs of release 1.1 also on both of its netlists), the Murphi models, the flow from synthesis to GDS with drivers,
 modes and antenna stages, and release 1.1: the whole sign-off run of the
 release run at d3d6ab5 (SIGNOFF PASS, `signoff/pending` empty,
 runs/signoff.csv recorded) with every own check of `make signoff`
