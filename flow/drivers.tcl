@@ -21,6 +21,7 @@ source flow/fences.tcl
 source flow/dont_touch.tcl
 source flow/eco_route.tcl
 source flow/weak_drivers.tcl
+source flow/long_nets.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
 set input $::env(DRIVERS_INPUT)
@@ -71,25 +72,7 @@ if {[regexp -line {VIOLATED} $text] && [llength $pins] == 0} {
 # Find the driver of each listed pin's net
 set drivers [dict create]
 foreach {line name} $pins {
-  set cut [string last / $name]
-  set inst_name [string range $name 0 [expr {$cut - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    # The database escapes the brackets of bus bits in names
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    # and a slash within a name, as in the clock tree's buffers named after
-    # a gated clock net (clkbuf_4_4__f_core.engine.lane[4].correlator/gated_clk)
-    set inst [$block findInst [string map {[ \\[ ] \\] / \\/} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "drivers: the report names an unknown instance in $name"
-  }
-  set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
-  if {$iterm eq "NULL"} {
-    error "drivers: the report names an unknown pin $name"
-  }
+  set iterm [report_pin_iterm $name]
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
     continue
@@ -202,6 +185,24 @@ if {[info exists ::env(DRIVERS_LIST_ONLY)]} {
 eco_snapshot
 remove_fillers
 global_route -start_incremental
+
+# Split the long nets among them at the middle of their route
+# A net over the bounds whose farthest load lies DRIVERS_LONG_WIRE or more
+# along its routed wire gives the loads beyond the middle of that path a
+# buf_8 there (flow/long_nets.tcl), before its driver gains strength below.
+# Its wire's resistance, which no stronger driver removes, is then shared
+# by two drivers.
+set long_split 0
+dict for {name driver} $drivers {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "drivers: no net $name in the database"
+  }
+  if {[long_net_split $net $::env(DRIVERS_LONG_WIRE) sg13g2_buf_8] ne ""} {
+    incr long_split
+  }
+}
+puts "drivers: $long_split long nets split at their middle"
 set resized 0
 set inserted 0
 dict for {name driver} $drivers {
@@ -320,6 +321,8 @@ puts $handle "weak_repeaters $weak"
 puts $handle "weak_logic_outputs $weak_logic"
 puts $handle "weak_logic_sized [llength $logic_sized]"
 puts $handle "nets_over_bound [dict size $drivers]"
+puts $handle "long_wire_bound_um $::env(DRIVERS_LONG_WIRE)"
+puts $handle "long_nets_split $long_split"
 puts $handle "drivers_resized $resized"
 puts $handle "buffers_inserted $inserted"
 puts $handle "clock_slew_bound_ns $clock_bound"

@@ -6,6 +6,8 @@ source flow/platform.tcl
 source flow/fences.tcl
 source flow/dont_touch.tcl
 source flow/eco_route.tcl
+source flow/long_nets.tcl
+source flow/gate_skew.tcl
 set out $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
 set mode $::env(ECO_MODE)
@@ -61,7 +63,18 @@ global_route -start_incremental
 # stage, repair_design's fanout repair put back buf_1 repeaters on routed
 # nets that they could not drive (release run at commit 8cff119).
 set repair_setup [expr {[info exists ::env(ECO_SETUP)] ? $::env(ECO_SETUP) : 1}]
+set skew_stages 0
+set long_split 0
 if {$mode eq "func" && $repair_setup} {
+  # Give the gates whose enable misses setup a later clock
+  # (flow/gate_skew.tcl): 0.05 ns over the miss, in stages of about
+  # 0.11 ns (the clock tree stage's measure of a buf_2 stage), where the
+  # bank's paths keep 0.3 ns. The hold repair below sees the moved bank.
+  set skew_stages [delay_failing_gates 0.05 0.3 0.11]
+  puts "eco: $skew_stages clock stages added before clock gates"
+  # Split the long routed nets over their slew limit (flow/long_nets.tcl),
+  # at the drivers stage's length
+  set long_split [split_long_violators $reports/${output}_slew_before.txt $::env(DRIVERS_LONG_WIRE)]
   unset_case_analysis [get_ports scan_mode]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_mode]
@@ -336,6 +349,8 @@ read_extracted $output
 set handle [open $reports/${output}_summary.txt w]
 puts $handle "mode $mode"
 puts $handle "cells_changed $touched"
+puts $handle "clock_gate_stages $skew_stages"
+puts $handle "long_nets_split $long_split"
 puts $handle "nets_rerouted [dict size $nets]"
 puts $handle "router_violations $violations"
 puts $handle "antenna_violations $antennas"
