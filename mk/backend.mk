@@ -11,10 +11,10 @@ GRT_INPUTS = $(FLOW_DIR)/cts.stamp flow/grt.tcl flow/dont_touch.tcl flow/weak_dr
 ROUTE_INPUTS = $(FLOW_DIR)/grt.stamp flow/route.tcl flow/platform.tcl
 DRIVERS_INPUTS = $(FLOW_DIR)/route.stamp flow/drivers.tcl flow/weak_drivers.tcl flow/long_nets.tcl flow/dont_touch.tcl flow/eco_route.tcl flow/extract.tcl flow/platform.tcl \
 	flow/fences.tcl $(SDC_FILES)
-MODES_INPUTS = $(FLOW_DIR)/drivers.stamp flow/close_modes.py flow/mode_timing.tcl flow/eco.tcl flow/gate_skew.tcl flow/long_nets.tcl flow/eco_route.tcl flow/dont_touch.tcl flow/extract.tcl \
+MODES_INPUTS = $(FLOW_DIR)/drivers.stamp flow/close_modes.py flow/mode_timing.tcl flow/eco.tcl flow/gate_skew.tcl flow/long_nets.tcl flow/weak_drivers.tcl flow/eco_route.tcl flow/dont_touch.tcl flow/extract.tcl \
 	flow/platform.tcl flow/fences.tcl $(SDC_FILES)
 ANTENNAS_INPUTS = $(FLOW_DIR)/modes.stamp flow/antennas.tcl flow/dont_touch.tcl flow/eco_route.tcl flow/platform.tcl flow/fences.tcl
-RETIME_INPUTS = $(FLOW_DIR)/antennas.stamp flow/close_modes.py flow/mode_timing.tcl flow/eco.tcl flow/gate_skew.tcl flow/long_nets.tcl flow/eco_route.tcl flow/dont_touch.tcl \
+RETIME_INPUTS = $(FLOW_DIR)/antennas.stamp flow/close_modes.py flow/mode_timing.tcl flow/eco.tcl flow/gate_skew.tcl flow/long_nets.tcl flow/weak_drivers.tcl flow/eco_route.tcl flow/dont_touch.tcl \
 	flow/extract.tcl flow/platform.tcl flow/fences.tcl $(SDC_FILES)
 FINISH_INPUTS = $(FLOW_DIR)/retime.stamp flow/finish.tcl flow/extract.tcl flow/platform.tcl flow/close_modes.py flow/mode_timing.tcl $(SDC_FILES)
 GDS_INPUTS = $(FLOW_DIR)/finish.stamp flow/gds.py flow/fill.py
