@@ -78,7 +78,7 @@ if {$mode eq "func" && $repair_setup} {
   # at the drivers stage's length
   set long_split [split_long_violators $reports/${output}_slew_before.txt $::env(DRIVERS_LONG_WIRE)]
   # Give strength to the outputs over their capacitance limit on the
-  # extracted wires (flow/weak_drivers.tcl)
+  # extracted wires (flow/long_nets.tcl)
   set cap_strengthened [strengthen_cap_violators $reports/${output}_cap_before.txt]
   unset_case_analysis [get_ports scan_mode]
   repair_design -slew_margin 10 -cap_margin 10

@@ -1,4 +1,5 @@
-# Midpoints of long routed signal nets
+# Long routed signal nets: repeaters at their middle, and strength for the
+# outputs over their capacitance limit, on the routed wires
 # A strong driver does not help a net whose routed wire is long: the wire's
 # own resistance sets the slew at its far pins. In the layout of 9bc42b9 the
 # dump store's access_data[50] register stood above the right SRAM column
@@ -370,4 +371,54 @@ proc split_long_violators {report min_length} {
   }
   puts "long nets: [expr {[llength $pins] / 2}] pins over their slew limit on [dict size $nets] signal nets, $split nets split"
   return $split
+}
+
+# Strengthen the outputs over their capacitance limit on the extracted wires
+# repair_design in the ECO rounds reads a net's wire from its pins, so a
+# net that a reroute made long stays over the limit: in the layout of
+# 9bc42b9 the antenna stage's reroute left an output in the pass checker
+# at 0.35 pF against its 0.30 pF limit (slow corner) through every retime
+# round. Each output that report_check_types lists over its capacitance
+# limit at the slow corner, the output pads and SRAM outputs aside (judged
+# against the board load and the macro's table in sign-off), is given
+# strength as the drivers stage does: a buffer or an inverter takes the
+# size of 8, or 16 where it had 8; another cell drives a buf_8 at its
+# output (strengthen_output, flow/weak_drivers.tcl). Returns the number of
+# outputs changed.
+proc strengthen_cap_violators {report} {
+  report_check_types -max_capacitance -violators -corner slow -no_line_splits > $report
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set pins [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text]
+  if {[llength $pins] / 2 != [regexp -all {\(VIOLATED\)} $text]} {
+    error "long nets: a line of $report was not read"
+  }
+  set changed 0
+  set nets [dict create]
+  foreach {line name} $pins {
+    if {[string match */A_DOUT* $name] || [string match pad_*/pad $name]} {
+      continue
+    }
+    set iterm [report_pin_iterm $name]
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] 1
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} {
+      if {$size < 16} {
+        replace_cell [$inst getName] sg13g2_${kind}_[expr {$size < 8 ? 8 : 16}]
+        incr changed
+      }
+      continue
+    }
+    strengthen_output $iterm ""
+    incr changed
+  }
+  puts "long nets: [dict size $nets] outputs over their capacitance limit, $changed given strength"
+  return $changed
 }
