@@ -379,11 +379,15 @@ proc split_long_violators {report min_length} {
 # 9bc42b9 the antenna stage's reroute left an output in the pass checker
 # at 0.35 pF against its 0.30 pF limit (slow corner) through every retime
 # round. Each output that report_check_types lists over its capacitance
-# limit at the slow corner, the output pads and SRAM outputs aside (judged
-# against the board load and the macro's table in sign-off), is given
-# strength as the drivers stage does: a buffer or an inverter takes the
-# size of 8, or 16 where it had 8; another cell drives a buf_8 at its
-# output (strengthen_output, flow/weak_drivers.tcl). Returns the number of
+# limit at the slow corner, the output pads aside (judged against the board
+# load in sign-off), is given strength as the drivers stage does: a buffer
+# or an inverter takes the size of 8, or 16 where it had 8; another cell,
+# an SRAM among them, drives a buf_8 at its output (strengthen_output,
+# flow/weak_drivers.tcl). An SRAM output's limit is the end of its load
+# table, 0.064 pF: state0's A_DOUT[30] drove its capture register 250 um
+# away at 66.85 fF in the release run at 3235022. The buffer at an SRAM pin
+# joins the wrapper's fence group when the round legalizes, since it
+# shares a net with the macro (flow/fences.tcl). Returns the number of
 # outputs changed.
 proc strengthen_cap_violators {report} {
   report_check_types -max_capacitance -violators -corner slow -no_line_splits > $report
@@ -397,7 +401,7 @@ proc strengthen_cap_violators {report} {
   set changed 0
   set nets [dict create]
   foreach {line name} $pins {
-    if {[string match */A_DOUT* $name] || [string match pad_*/pad $name]} {
+    if {[string match pad_*/pad $name]} {
       continue
     }
     set iterm [report_pin_iterm $name]

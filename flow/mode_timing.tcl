@@ -43,9 +43,13 @@ foreach corner {slow fast} {
 }
 
 # Count the electrical misses at both corners
-# The output pads and the SRAM outputs are judged against the board load
-# and the macro's own table in sign-off, so they are counted apart. The
-# report leaves the slack column blank where a fanout misses by one.
+# The output pads are judged against the board load in sign-off, so they
+# are counted apart. The SRAM outputs count like any other pin: sign-off
+# holds them to the end of the macro's load table, 0.064 pF, which is the
+# limit that the flow's copy of the SRAM Liberty states (flow/platform.tcl);
+# state0's A_DOUT[30] at 66.85 fF failed sign-off's release run at 3235022
+# while this count set it apart. The report leaves the slack column blank
+# where a fanout misses by one.
 # A fanout miss counts the loads other than antenna diodes: sign-off read
 # a fanout of 8 on fanout30934, whose net had 24 loads with its diodes
 # (release run at commit 8cff119), and diodes that antenna repair puts on
@@ -54,7 +58,7 @@ proc count_misses {text} {
   set misses {}
   set excepted 0
   foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+(?:-\S+\s+)?\(VIOLATED\)} $text] {
-    if {[string match */A_DOUT* $pin] || [string match pad_*/pad $pin]} {
+    if {[string match pad_*/pad $pin]} {
       incr excepted
     } else {
       lappend misses $line
