@@ -66,7 +66,7 @@ global_route -start_incremental
 set repair_setup [expr {[info exists ::env(ECO_SETUP)] ? $::env(ECO_SETUP) : 1}]
 set skew_stages 0
 set long_split 0
-set cap_strengthened 0
+set strengthened 0
 if {$mode eq "func" && $repair_setup} {
   # Give the gates whose enable misses setup a later clock
   # (flow/gate_skew.tcl): 0.05 ns over the miss, in stages of about
@@ -77,9 +77,9 @@ if {$mode eq "func" && $repair_setup} {
   # Split the long routed nets over their slew limit (flow/long_nets.tcl),
   # at the drivers stage's length
   set long_split [split_long_violators $reports/${output}_slew_before.txt $::env(DRIVERS_LONG_WIRE)]
-  # Give strength to the outputs over their capacitance limit on the
-  # extracted wires (flow/long_nets.tcl)
-  set cap_strengthened [strengthen_cap_violators $reports/${output}_cap_before.txt]
+  # Give strength to the drivers of the other nets over their slew or
+  # capacitance limit on the extracted wires (flow/long_nets.tcl)
+  set strengthened [strengthen_over_limits $reports/${output}_limits_before.txt]
   unset_case_analysis [get_ports scan_mode]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_mode]
@@ -356,7 +356,7 @@ puts $handle "mode $mode"
 puts $handle "cells_changed $touched"
 puts $handle "clock_gate_stages $skew_stages"
 puts $handle "long_nets_split $long_split"
-puts $handle "capacitance_outputs_strengthened $cap_strengthened"
+puts $handle "drivers_strengthened $strengthened"
 puts $handle "nets_rerouted [dict size $nets]"
 puts $handle "router_violations $violations"
 puts $handle "antenna_violations $antennas"

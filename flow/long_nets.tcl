@@ -373,24 +373,28 @@ proc split_long_violators {report min_length} {
   return $split
 }
 
-# Strengthen the outputs over their capacitance limit on the extracted wires
+# Strengthen the drivers of the nets over their slew or capacitance limit
+# on the extracted wires
 # repair_design in the ECO rounds reads a net's wire from its pins, so a
-# net that a reroute made long stays over the limit: in the layout of
+# net that a reroute made long stays over its limit: in the layout of
 # 9bc42b9 the antenna stage's reroute left an output in the pass checker
 # at 0.35 pF against its 0.30 pF limit (slow corner) through every retime
-# round. Each output that report_check_types lists over its capacitance
-# limit at the slow corner, the output pads aside (judged against the board
-# load in sign-off), is given strength as the drivers stage does: a buffer
-# or an inverter takes the size of 8, or 16 where it had 8; another cell,
-# an SRAM among them, drives a buf_8 at its output (strengthen_output,
-# flow/weak_drivers.tcl). An SRAM output's limit is the end of its load
-# table, 0.064 pF: state0's A_DOUT[30] drove its capture register 250 um
-# away at 66.85 fF in the release run at 3235022. The buffer at an SRAM pin
-# joins the wrapper's fence group when the round legalizes, since it
-# shares a net with the macro (flow/fences.tcl). Returns the number of
-# outputs changed.
-proc strengthen_cap_violators {report} {
-  report_check_types -max_capacitance -violators -corner slow -no_line_splits > $report
+# round, and at 3235022 state0's A_DOUT[30] drove its capture register
+# 250 um away at 66.85 fF against the 64 fF at the end of the SRAM's load
+# table. Every net with a pin that report_check_types lists over its slew
+# or capacitance limit at the slow corner, the output pads' nets aside
+# (judged against the board load in sign-off), has its driver given
+# strength as the drivers stage does: a buffer or an inverter takes the
+# size of 8, or 16 where it had 8; another cell, an SRAM among them, drives
+# a buf_8 at its output (strengthen_output, flow/weak_drivers.tcl). A
+# round's reroute also left one of state0's A_DIN pins 0.01 ns over its
+# 0.60 ns slew limit in a trial on the retime database of 3235022. The
+# buffer at an SRAM pin joins the wrapper's fence group when the round
+# legalizes, since it shares a net with the macro (flow/fences.tcl). Run it
+# after split_long_violators, which takes the long nets. Returns the number
+# of drivers changed.
+proc strengthen_over_limits {report} {
+  report_check_types -max_slew -max_capacitance -violators -corner slow -no_line_splits > $report
   set handle [open $report]
   set text [read $handle]
   close $handle
@@ -404,15 +408,20 @@ proc strengthen_cap_violators {report} {
     if {[string match pad_*/pad $name]} {
       continue
     }
-    set iterm [report_pin_iterm $name]
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
-        || [dict exists $nets [$net getName]]} {
+    set net [[report_pin_iterm $name] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} {
       continue
     }
     dict set nets [$net getName] 1
-    set inst [$iterm getInst]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    if {[string match PAD* [[$inst getMaster] getType]]} {
+      continue
+    }
     if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} {
       if {$size < 16} {
         replace_cell [$inst getName] sg13g2_${kind}_[expr {$size < 8 ? 8 : 16}]
@@ -420,9 +429,9 @@ proc strengthen_cap_violators {report} {
       }
       continue
     }
-    strengthen_output $iterm ""
+    strengthen_output $driver ""
     incr changed
   }
-  puts "long nets: [dict size $nets] outputs over their capacitance limit, $changed given strength"
+  puts "long nets: [dict size $nets] nets over their slew or capacitance limit, $changed drivers given strength"
   return $changed
 }
