@@ -316,3 +316,11 @@ Runs
      - 0
      - 0 router
      - not measured
+   * - Flow repairs at 3235022 on the repaired RTL, clean clone, empty home and build folder, eight threads (runs/25)
+     - final layout and GDS in 213 minutes; own checks of make signoff and BIST on the final netlist pass; sign-off's release run SIGNOFF FAIL on electrical alone (state0 A_DOUT[30] 66.85 fF over 64 fF), 28 checks passed
+     - -0.770 (global route); -0.589 (extracted route); -0.051 (drivers stage); +0.028 (modes stage); +0.038 (antenna stage); -0.083 (first retime round); +0.092 (second retime round, final, and sign-off)
+     - 0.0 (final)
+     - +0.046 fast in func; +0.036 fast in shift (final and sign-off)
+     - 0
+     - 0 router; DRC 3 of 3 items
+     - 1,424,200 (sign-off), 51.7% of the core less the corner

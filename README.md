@@ -43,17 +43,24 @@ Commit 9bc42b9 then repaired the SPI host port and the judgement of a
 pass (below and runs/24), and the twelve bench runs, coverage and the
 mutant bars pass on the repaired RTL.
 
-The layout of the repaired RTL, a clean clone of 9bc42b9 with an empty
-home and build folder running `make signoff THREADS=8 SIGNOFF_CORES=8`,
-came through global routing with no overflow and through the drivers,
-modes and antenna stages with three misses that the candidate did not
-have: setup -0.112 ns on lane 3's code generator gate enable, hold
--0.031 ns in `shift` on the SPI request bank, and five pins of one
-detoured net over their slew limit (runs/24). Two rounds of the retime
-stage left -0.096 ns, -0.031 ns and six pins, and the run was stopped in
-its third round, so it has no final layout and no sign-off run. The
-shift hold round had stopped on a congested incremental global route,
-which e431468 lets continue.
+The layout of the repaired RTL at 9bc42b9 (runs/24) ended its ECO rounds
+with three misses that the flow could not repair, and the flow now splits
+a long routed net at the middle of its route, gives a clock gate whose
+enable misses setup a later clock, and strengthens outputs that a reroute
+left over their capacitance limit (51876af to 3235022, runs/25). The
+release run at 3235022, from a clean clone with an empty home and build
+folder on eight threads, then came to the GDS in 213 minutes with no
+miss of the flow's own count in any mode (setup +0.092 ns at the slow
+corner, hold +0.046 ns at the fast one and +0.036 ns in `shift`), and
+every own check of `make signoff` passed on it, the BIST run on the final
+netlist too. Sign-off's release run on that layout failed on one pin:
+`state0`'s `A_DOUT[30]` drives its capture register 250 um away at
+66.85 fF, over the 64 fF at the end of the SRAM's load table, in all three
+modes. The flow's count had set the SRAM outputs apart. Since 8e27db3 it
+counts them, and since 371d9f6 the ECO rounds strengthen the driver of
+every net over its slew or capacitance limit on the extracted wires, an
+SRAM output by a buffer at its pin; those changes have not been laid out
+yet (runs/25).
 Release 1.1 (d3d6ab5) stays the signed-off design.
 
 Release 1.0 (commit 3c0dea0, runs/20) also ended SIGNOFF PASS, but its
@@ -119,23 +126,24 @@ differ from release 1.1. 9bc42b9 is the last commit that changed rtl/.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| `clk` setup, slow corner | 120 MHz, WNS at least 0 | +0.246 ns in every mode (release 1.1, release run at d3d6ab5, whole sign-off run); +0.230 ns at 3c0dea0, +0.016 ns at 4082989, -0.113 ns at 8cff119 | sign-off, runs/22, runs/20, runs/19, runs/12 |
-| hold | at least 0 | +0.038 ns at the fast corner and +0.098 ns at the typical one, in every mode (release run at d3d6ab5, whole sign-off run); -0.103 ns in `shift` at 8cff119 | sign-off, runs/22, runs/12 |
+| `clk` setup, slow corner | 120 MHz, WNS at least 0 | +0.246 ns in every mode (release 1.1, release run at d3d6ab5, whole sign-off run); +0.092 ns at 3235022 (sign-off's release run, runs/25); +0.230 ns at 3c0dea0, +0.016 ns at 4082989, -0.113 ns at 8cff119 | sign-off, runs/22, runs/20, runs/19, runs/12 |
+| hold | at least 0 | +0.038 ns at the fast corner and +0.098 ns at the typical one, in every mode (release run at d3d6ab5, whole sign-off run); +0.036 ns at the fast corner at 3235022 (runs/25); -0.103 ns in `shift` at 8cff119 | sign-off, runs/22, runs/12 |
 | recovery | at least 0 | +1.967 ns at the slow corner, removal +0.520 ns at the fast one (release run at d3d6ab5, sign-off); -0.158 ns at 8cff119 | sign-off, runs/22, runs/12 |
-| clock slew, typical corner | at most 150 ps at every clock pin | 69 ps, the worst of 10,585 pins (release run at d3d6ab5, sign-off); 272 ps at 1baa63d; port skew in `shift` 0.97 ns of the 1.5 ns allowed, slow corner (1.24 ns at 3c0dea0) | sign-off clocks, runs/22, runs/18 |
+| clock slew, typical corner | at most 150 ps at every clock pin | 69 ps, the worst of 10,585 pins (release run at d3d6ab5, sign-off); 98.8 ps of 10,587 at 3235022, port skew in `shift` 1.13 ns (runs/25); 272 ps at 1baa63d; port skew in `shift` 0.97 ns of the 1.5 ns allowed, slow corner (1.24 ns at 3c0dea0) | sign-off clocks, runs/22, runs/18 |
 | placed setup, slow | within 5% of the period | +0.008 ns, ideal clocks | runs/07 |
 | block time | at most 116,000 cycles | 115,556 cycles, worst block of the workload run (block 0: every channel initialized, a seventh pass, a dump pending on every lane at every pass end), 444 under the target; the specification's budget now takes the measured writer and loads | sign-off bench, `make bench-phases`, runs/13 |
-| memory BIST | under 30,000 cycles | 10,251 cycles; passes in netlist simulation (sign-off's gate simulation) and on the final netlist of the release run at d3d6ab5 (`make bist-final`, zero delay, 772 s) | sign-off bench and gatesim, runs/22, runs/16 |
+| memory BIST | under 30,000 cycles | 10,251 cycles; passes in netlist simulation (sign-off's gate simulation) and on the final netlist of the release run at d3d6ab5 (`make bist-final`, zero delay, 772 s) and of the release run at 3235022 (1,287 s, runs/25) | sign-off bench and gatesim, runs/22, runs/16 |
 | coverage | 90% of lines and branches | passes, in CI | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 (whole sign-off run of the release run at d3d6ab5, with the overrun run's host-order check); the six survivors left change no output under any input (runs/21). On the repaired RTL at 255fbd8, 27 of 30 and 16 of 20, with seven survivors that change no output (runs/24) | sign-off mutants, runs/22, runs/21, runs/24, runs/05 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 (whole sign-off run of the release run at d3d6ab5, with the overrun run's host-order check); the six survivors left change no output under any input (runs/21). On the repaired RTL at 255fbd8, 27 of 30 and 16 of 20, with seven survivors that change no output (runs/24), and the same in sign-off's release run at 3235022 (runs/25) | sign-off mutants, runs/22, runs/21, runs/24, runs/05 |
 | cells | about 31,000 | 79,653 in the synthesized netlist at six lanes (ac020d9), 80,201 at the freeze. The planned size is corrected to about 80,000. The hold logic in front of registers that keep their value is 7,545 of the 79,627 cells of release 1.1 (9.5%); the excess over the plan is the lanes' datapath (23,233 cells besides flip-flops, holds and buffers), the pass checker (12,425) and the checksum unit (6,716) (runs/23). With the clock-gated banks synthesis gives about 69,000 cells at f95a815 | sign-off size, runs/synth_lanes.rst, runs/14, runs/23 |
-| utilization | 52% | 51.9% of the core less the reserved corner on the final layout of the release run at d3d6ab5 (sign-off's figure over the whole core 51.0%); 52.7% at 3c0dea0; 51.4% when placed at the freeze | `make check-layout`, runs/22, runs/20, runs/08 |
+| utilization | 52% | 51.9% of the core less the reserved corner on the final layout of the release run at d3d6ab5 (sign-off's figure over the whole core 51.0%); 51.7% at 3235022 (runs/25); 52.7% at 3c0dea0; 51.4% when placed at the freeze | `make check-layout`, runs/22, runs/20, runs/08 |
 | die and core | fixed at RTL freeze from 52%; die area at most 8,783,000 um2 | die 2,963.52 um (8,782,451 um2), core 2,237.76 um, set in the floorplan; the floorplan prints the utilization they give, 50.8% with the expected growth at ac020d9 | runs/08, runs/17 |
 | scan chains | three, within 10% | 3,527, 3,528 and 3,528 flip-flops; shift simulation of the final netlist of the release run at d3d6ab5 passes | `make scan-shift-final`, runs/22, runs/07 |
 | global route overflow | none | 0; the estimate there read setup -0.083 ns against -0.048 ns on the extraction of the routed database (release run at d3d6ab5), 0.035 ns pessimistic; hold +0.042 ns against -0.031 ns, 0.073 ns optimistic | runs/22, runs/20 |
-| power, static IR drop | 3% per rail | 77.7 mW in `func`, drop 0.84% on VSS and 0.77% on VDD (release run at d3d6ab5, sign-off); 108.1 mW and 1.29% in `bist` (`make power-bist` on the same layout) | sign-off, `make power-bist`, runs/22 |
-| DRC, LVS | clean | both pass in the whole sign-off run of the release run at d3d6ab5 (DRC 3 of 3 items in 4,779 s, LVS 22 of 22); also at 3c0dea0, 4082989, 1baa63d, 8cff119 and 1109557 | sign-off, runs/22, runs/20, runs/19, runs/10 to runs/12 |
-| antennas | none | 0 (release run at d3d6ab5, sign-off's antenna check) | sign-off, runs/22 |
+| power, static IR drop | 3% per rail | 77.7 mW in `func`, drop 0.84% on VSS and 0.77% on VDD (release run at d3d6ab5, sign-off); 108.1 mW and 1.29% in `bist` (`make power-bist` on the same layout); at 3235022 45.43 mW in `func`, drop 0.51% on VSS and 0.47% on VDD, 94.08 mW in `bist` (runs/25) | sign-off, `make power-bist`, runs/22 |
+| DRC, LVS | clean | both pass in the whole sign-off run of the release run at d3d6ab5 (DRC 3 of 3 items in 4,779 s, LVS 22 of 22) and in sign-off's release run at 3235022 (DRC in 2,326 s, LVS 21 of 21, runs/25); also at 3c0dea0, 4082989, 1baa63d, 8cff119 and 1109557 | sign-off, runs/22, runs/20, runs/19, runs/10 to runs/12 |
+| antennas | none | 0 (release run at d3d6ab5, sign-off's antenna check; also at 3235022, runs/25) | sign-off, runs/22 |
+| electrical | every pin within its slew, capacitance and fanout limits | met at d3d6ab5 (sign-off); at 3235022 one SRAM output, `state0`'s `A_DOUT[30]`, at 66.85 fF against 64 fF in every mode, the one failure of that release run (runs/25) | sign-off electrical, runs/22, runs/25 |
 
 The design is one flat level, so its flat timing is the sign-off timing itself.
 
@@ -155,21 +163,15 @@ pad list check and the hand-off views pass.
 
 Open:
 - The next release: a layout of the repaired RTL that meets every bar,
-  then the release run from a clean checkout with
-  `SIGNOFF_RECORD=--record` and `signoff run --release`. The layout of
-  9bc42b9 (runs/24) came through its modes stage with three misses that
-  the candidate at ffcf3fe did not have. Setup misses by 0.112 ns on the
-  enable of lane 3's code generator gate, whose clock arrives 1.17 ns
-  before its launching register's, through a carry chain that the
-  placement spread. Five loads of the dump store's `access_data[50]` read
-  2.62 ns of slew against 2.51 ns, because the register sits above the
-  right SRAM column and its loads below it, so the route goes round the
-  column (4.0 mm, 0.69 pF). Hold in `shift` misses by 0.031 ns on the SPI
-  request bank, where the hold round's incremental global route stopped on
-  congestion; e431468 lets that route continue, which mended the round by
-  hand. A diode for a gate inside a wrapper fence still cannot stand
-  beside its gate. Until then release 1.1 (d3d6ab5) is the signed-off
-  design.
+  then the release run from a clean checkout with its record renewed in a
+  run of its own (sign-off refuses `--record` together with `--release`)
+  and `signoff run --release`. The release run at 3235022 (runs/25) failed
+  sign-off's electrical check on `state0`'s `A_DOUT[30]` alone (66.85 fF
+  against 64 fF); 8e27db3 and 371d9f6 repair the flow's count and its
+  rounds for SRAM outputs and other nets over their limits, and their
+  layout is still to be made, from the drivers stage on (the rules' file
+  is an input of that stage). A diode for a gate inside a wrapper fence still cannot stand beside
+  its gate. Until then release 1.1 (d3d6ab5) is the signed-off design.
 - The kit's antenna deck takes a diode that only a higher metal joins as
   protection. A stricter copy made at run time reported one net at a
   ratio of 200.8 (220 taken as acceptable) on the GDS of the trial at
@@ -249,7 +251,7 @@ Other targets:
 | `make cases`, `make cases-check` | regenerate the model-driven test cases, or check the committed ones |
 | `make model` | the Murphi models (outside CI, needs the Debian package `rumur`) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make cts`, `grt`, `route`, `drivers`, `modes`, `antennas`, `retime`, `finish`, `gds`, `final` | back-end stages to 6_final.odb and 6_final.gds: on the routed database `drivers` gives each output over 1.5 ns of slew or 0.30 pF at the slow corner, and each weak output over 0.6 ns on a path with under 0.5 ns of setup slack, a strong buffer or size, and moves the far loads of a clock net whose clock pins read over 0.18 ns of slew to a buffer of their own, `modes` times `func`, `shift` and `bist` at both corners on extracted parasitics and runs ECO rounds in the failing mode until all are clean (at most four), `antennas` puts diodes beside the gates still over the antenna ratio, `retime` runs the rounds of `modes` again on that database with antenna repair in each round, and `finish` times all three modes again for the record |
+| `make cts`, `grt`, `route`, `drivers`, `modes`, `antennas`, `retime`, `finish`, `gds`, `final` | back-end stages to 6_final.odb and 6_final.gds: on the routed database `drivers` gives each output over 1.5 ns of slew or 0.30 pF at the slow corner, and each weak output over 0.6 ns on a path with under 0.5 ns of setup slack, a strong buffer or size, moves the far loads of a clock net whose clock pins read over 0.18 ns of slew to a buffer of their own, and gives a net over the bounds whose farthest load lies 2,000 um or more along its routed wire a buf_8 at the middle of that path, `modes` times `func`, `shift` and `bist` at both corners on extracted parasitics and runs ECO rounds in the failing mode until all are clean (at most four), where each `func` setup round also gives a clock gate whose enable misses setup buf_2 stages before its clock pin (while its bank's outgoing paths keep 0.3 ns), splits the long routed nets over their slew limit as the drivers stage does, and strengthens the driver of every other net over its slew or capacitance limit on the extracted wires, SRAM outputs included (runs/25), `antennas` puts diodes beside the gates still over the antenna ratio, `retime` runs the rounds of `modes` again on that database with antenna repair in each round, and `finish` times all three modes again for the record |
 | `make signoff` | every stage to GDS, the whole sign-off run and the own checks below, then the pad list check and the hand-off views (outside CI; on eight threads the release run at d3d6ab5 took 140 minutes from synthesis to GDS and `make signoff` 97 minutes more, the sign-off run about 81 minutes of them with its DRC at 4,779 s, runs/22); `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
 | `make scan-shift`, `scan-shift-final` | shift patterns through every chain of the placed or final netlist (Icarus) |
 | `make xprop` | four-state reset simulation of the RTL: no output unknown after reset (Icarus) |
@@ -271,6 +273,13 @@ Other targets:
 
 To build a release, clone the repository, check out the release's commit
 with an empty build folder and run `make signoff THREADS=8 SIGNOFF_CORES=8`.
+For a new release, renew the record first in a run of its own (`signoff
+run signoff/kankan_corr.toml --only
+bench,size,placement,routing,power,slack,sdc,constrained,exceptions
+--record`, since sign-off refuses `--record` with `--release`), then run
+`signoff run signoff/kankan_corr.toml --release`; on eight threads the
+release run at 3235022 took 213 minutes to the GDS, and sign-off's
+release run 39 minutes (runs/25).
 Release 1.1 is `git checkout d3d6ab5`. A rebuild of d3d6ab5 through
 `make final THREADS=8` and sign-off's power check gave the same final cell
 area (1,501,817 um2) and the same 77.68 mW as its release run (runs/23).
