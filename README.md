@@ -49,11 +49,12 @@ a long routed net at the middle of its route, gives a clock gate whose
 enable misses setup a later clock, and strengthens outputs that a reroute
 left over their capacitance limit (51876af to 3235022, runs/25). The
 release run at 3235022, from a clean clone with an empty home and build
-folder on eight threads, then came to the GDS in 213 minutes with no
+folder on eight threads (started at 1b49a72 and moved on to 3235022 before
+the drivers stage, runs/25), then came to the GDS in 213 minutes with no
 miss of the flow's own count in any mode (setup +0.092 ns at the slow
 corner, hold +0.046 ns at the fast one and +0.036 ns in `shift`), and
-every own check of `make signoff` passed on it, the BIST run on the final
-netlist too. Sign-off's release run on that layout failed on one pin:
+every own check that `make signoff` runs passed on it, each run on its
+own, and so did the BIST run on the final netlist. Sign-off's release run on that layout failed on one pin:
 `state0`'s `A_DOUT[30]` drives its capture register 250 um away at
 66.85 fF, over the 64 fF at the end of the SRAM's load table, in all three
 modes. The flow's count had set the SRAM outputs apart. Since 8e27db3 it
