@@ -579,7 +579,7 @@ read ``STATE_BLOCK`` right after the frame. It is also set when such a
 write-back was under way at the first word. A torn frame may mix banks or
 states, or may not be the start-of-block state of the block named, so read it
 again. Before the first state frame after ``rst_n`` or a BIST, ``torn`` has no
-meaning, and it is set at the first toggle of ``b``.
+meaning.
 
 The ``INJ_LANE`` sample is 16 x word + the index of the sample in the word,
 counted from the start of the pass. Kind 1 flips the bit of ``A`` before sample

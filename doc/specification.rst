@@ -788,7 +788,7 @@ Budgets
      - Margin
    * - block time
      - Seven passes of 16,368 stream cycles plus overhead must fit 116,000, so a pass may take 201 cycles of overhead. At a pass boundary, with a dump pending on each of ``LANES`` lanes, the writer takes about 10 x ``LANES`` cycles (five read-outs, a collect and three writes a record), the store 5 x ``LANES`` cycles on ``state[1-b]``, and the loads (2 x ``LANES`` configuration reads and 5 x ``LANES`` state slots, plus about 5 x ``LANES`` cycles when every lane initializes and waits for word B) start about 8 cycles behind the store. The read pipeline takes about 10 cycles to fill and at most one host access falls on each memory (an SPI word is 336 cycles). That is about 21 + 22 x ``LANES``, 153 cycles at 6 lanes, and about 80 for a seventh pass that recomputes one lane, so the worst block takes 6 x 16,521 + 16,448, about 115,570 cycles. The margins are measured on the worst block: every channel initialized, a seventh pass, an epoch on one of the last ten samples of every pass on every lane, and the host reading both memories without a pause
-     - 441 to 448 cycles at 6 lanes (115,552 to 115,559) and 51 at 9 (115,949), so the budget holds for ``LANES`` 6 to 9. At 10 lanes the worst block takes 116,049 to 116,083 cycles, over the target
+     - 441 to 448 cycles at 6 lanes (115,552 to 115,559) and 51 at 9 (115,949), so the budget holds for ``LANES`` 6 to 9. At 10 lanes the worst block takes 116,049 to 116,084 cycles, over the target
    * - BIST
      - March C- is 10 operations a word, 5,120 a background, 10,240 for two backgrounds on all seven macros at once, plus 3 cycles of read latency at each of the 12 element ends, about 10,280. One macro at a time would take 71,680
      - under 30,000

@@ -224,7 +224,7 @@ Open:
   pause) takes 115,552 to 115,559 cycles at `LANES` = 6 (441 to 448
   under the 116,000 target) and 115,949 at `LANES` = 9 (51 under), so the
   block budget holds for `LANES` 6 to 9. At `LANES` = 10 it takes 116,049
-  to 116,083 cycles, 49 to 83 over the target.
+  to 116,084 cycles, 49 to 84 over the target.
 - The package lead numbers in the integration notes' pad list count
   counter-clockwise from the north end of the west side; no package
   drawing was checked.
