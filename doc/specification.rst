@@ -699,13 +699,15 @@ cells (fill, decap and tap cells aside) and macros, over the core less the
 
 The table gives the figures of placement 03. The pipelined checker of placement
 04 added about 5,000 cells, and the same formula then gave a 2,237.76 um core
-and a 2,963.52 um die. The first plan counted 31,000 cells and 0.90 mm2, for a
+and a 2,963.52 um die. With the clock-gated banks the same formula, from
+the gated netlist's own area, gives the 2,207.52 um core and 2,933.28 um
+die of the current floorplan (run record 23). The first plan counted 31,000 cells and 0.90 mm2, for a
 core near 1.96 mm and a die near 2.7 mm. The first synthesis gave 2.2 times that count at six lanes, so
 the core and die were sized again from its area (placement 03 in the run
 records).
 
 The macros stand in two columns in the south half, flush with the west and east
-core edges, so the center channel is 2,238 - 2 x 784.5 = about 669 um wide (608 um at placement 03). Each
+core edges, so the center channel is 2,207.5 - 2 x 784.5 = about 639 um wide (669 um at placement 04, 608 um at placement 03). Each
 macro has every pin on one long edge. A pair of macros faces its pin edges
 across a strip of 150 um that holds both macros' pin-edge registers, hold
 buffers, BIST collars and scan logic, all within 60 um of a pin edge.

@@ -324,3 +324,11 @@ Runs
      - 0
      - 0 router; DRC 3 of 3 items
      - 1,424,200 (sign-off), 51.7% of the core less the corner
+   * - Release 1.2 at f47c600, flow of 371d9f6 on the repaired RTL, from the drivers stage on in the build folder of the run at 3235022, eight threads (runs/26)
+     - final layout and GDS; own checks of make signoff and BIST on the final netlist pass; sign-off's release run SIGNOFF PASS, 29 checks passed, at e583e2e and again at f47c600
+     - -0.770 (global route); -0.589 (extracted route); -0.051 (drivers stage); +0.026 (modes stage); +0.028 (antenna stage); -0.115 (first retime round); +0.069 (second retime round, final, and sign-off)
+     - 0.0 (final)
+     - +0.049 fast in func; +0.036 fast in shift (final and sign-off)
+     - 0
+     - 0 router; DRC 3 of 3 items
+     - 1,424,217 (sign-off), 51.7% of the core less the corner
